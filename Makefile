@@ -75,12 +75,16 @@ ci:
 	scripts/ci.sh
 
 # sign-off from a clean checkout: every stage to GDS and the views, the signoff command, then the own checks
-# on the final database; each step runs even when an earlier one fails, and the target fails if any did
+# on the final database and on the views; each step runs even when an earlier one fails, and the target fails
+# if any did
 FINAL_ODB = $(BUILD_DIR)/final/$(DESIGN).odb
+# the extraction rules are the same at every corner, so one file serves the slow and the fast checks
+FINAL_SPEF = $(BUILD_DIR)/views/$(DESIGN)_ss.spef
 
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status

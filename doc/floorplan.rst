@@ -177,8 +177,14 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The clock enters at ``clk`` in the centre of the north edge. A BUFx24 root
-at the pin drives a trunk to the die centre and an H to four quadrant buffers,
-which feed a grid of 4 x 4 tap buffers. Each of the 59 clock gates is moved to
+at the pin drives a trunk to the die centre, where two BUFx16f buffers each
+drive one half of an H. The ends of the H are the quadrant buffers (BUFx16f),
+which feed a grid of 4 x 4 tap buffers. A quadrant's loads are split into
+groups of at most four, each with a quadrant buffer of its own, because one
+net over a quadrant with branch gates reached 88 ps of slew at its far taps.
+Splitting the trunk at the centre and the quadrants by load keeps every pin
+of the tree under the 80 ps clock transition limit (*Cowslip-TR
+specification*, *Clocks*). Each of the 59 clock gates is moved to
 the centroid of its bank, and each ungated group of registers gets a balance
 buffer in its place, so every register sits the same number of stages from
 the root. Leaves are BUFx8, each driving at most 24 registers within 20 um.

@@ -85,7 +85,7 @@ transfer is in progress, whether or not its setup phase was seen.
 * ``apb_pslverr`` is 1 with the completion of a transfer to an unmapped
   address, a write to a read-only register, a write to WINDOW outside 64 to
   512, and an access that needs the core while core-ready is 0 or that is cut
-  short by a core reset. Such a transfer has no effect and reads 0.
+  short by a core reset. Such a transfer has no lasting effect and reads 0.
 
 Register map
 ------------
@@ -111,7 +111,8 @@ address  name             access  needs     fields
 
 Fields not listed read 0 and ignore writes. Reads of configuration registers
 return the value that the core has acknowledged, from the APB domain's own
-copy, and need no core access.
+copy, and need no core access. After a reset the two copies differ until the
+configuration sent again has been loaded (*Resets against transfers*).
 
 .. include:: register_defaults.rst
 
@@ -133,16 +134,218 @@ configuration write while the resend after a      the resend completes first, th
 core reset is outstanding                         takes effect on top of it
 configuration write while core-ready is 0         ``apb_pslverr``, no effect; the resend later
                                                   carries the old value
-core reset while an access waits for the core     the access ends with ``apb_pslverr`` and no
-                                                  effect
-APB reset while an access waits for the core      the access is lost; the core's answer is
-                                                  ignored
+core reset while an access waits for the core     ``apb_pslverr``, unless core-ready is still 1
+                                                  at the second ``pclk`` edge after the core
+                                                  takes the request, which lets the access
+                                                  complete (*Resets against transfers*)
+APB reset before the edge at which a transfer     the transfer is lost, also when
+would complete                                    ``apb_pready`` is already 1 in its last
+                                                  cycle. A request that has left is still
+                                                  taken by the core, and its answer is ignored
+access that needs the core in the first cycles    the defaults are sent first, then the access
+after an APB reset
+first access that needs the core after both       ``apb_pslverr``, unless core-ready rose
+resets                                            before the first ``pclk`` edge after
+                                                  ``presetn`` rose
 status read in the cycle that a counter or the    the word holds the value registered before
 lock changes                                      that cycle's update
-configuration load in the cycle that a tone or    the new value applies from the next valid
-phase update arrives                              update; that update uses the old one
-window change                                     both sums clear and the refill restarts,
-                                                  whatever the value of the old window
-freeze set or cleared between two valid phases    the update that follows the load obeys it
 SRAM read and write of one word in a cycle        cannot happen, since ``W >= 64``
 ================================================  ============================================
+
+Configuration load
+~~~~~~~~~~~~~~~~~~
+
+A write to CONTROL, KP, KI, WINDOW or LOCK_THRESHOLD sends the whole
+configuration with that field replaced, and the core loads it into its
+configuration register at one ``clk`` edge, called the load edge ``L`` here.
+The request leaves at the ``pclk`` edge after the one at which the transfer
+starts (the edge that ends the first access-phase cycle), or, when it waits
+behind the resend after a reset, at the fifth ``pclk`` edge after the resend's
+load edge. Its toggle passes three synchronizer flip-flops and the register
+loads at the next edge, so in RTL simulation with ideal clocks the load edge
+is the fourth ``clk`` rising edge strictly later than that ``pclk`` edge, and
+in silicon the synchronizer adds up to one ``clk`` cycle of uncertainty (the
+fourth or the fifth edge).
+
+Edges are counted from ``L`` in every cycle, gaps included, because the stages
+from D1 to L2 never wait. A write changes one field. The resend after a reset
+can change several at once, and each then follows its own row, so a new freeze
+reaches the update at ``L + 1`` while new gains and a new threshold first reach
+the update at ``L + 2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - field
+     - first use of the new value
+     - state in flight
+   * - ``freeze``
+     - The L2 updates at ``L + 1`` and later, the first being that of the
+       phase in L1 at the load edge. Updates up to ``L`` obey the old value.
+     - Setting freeze holds ``integ`` and the frequency word as the last
+       update before ``L + 1`` left them, its proportional term included,
+       and the NCO keeps running at that word. L1, the lock detector and
+       PHASE carry on. Clearing freeze lets the update at ``L + 1`` start
+       from the held ``integ`` with the products in L1, so the word moves
+       at once to that update's value.
+   * - ``kp_mantissa``, ``kp_shift``
+     - The gain products that L1 registers at ``L + 1`` and later, so the
+       first L2 update with the new Kp is at ``L + 2`` or later.
+     - The phase in L1 at the load edge keeps its products and updates at
+       ``L + 1`` with the old Kp. Mantissa and shift change at the same
+       edge.
+   * - ``ki_mantissa``, ``ki_shift``
+     - As for Kp.
+     - As for Kp. Kp and Ki are written separately, so the updates between
+       their two load edges use one new and one old gain. Both gains changed
+       while the loop is frozen take effect together at the update that
+       follows the clear.
+   * - ``W``
+     - The first tone to reach A1 at or after ``L + 1`` is the first tone of
+       the new window. At ``L + 1`` both sums restart, at that tone when one
+       arrives at that edge and at 0 otherwise, and the refill restarts at
+       the new ``W``. The first phase from a new sum reaches L2 at
+       ``L + 13`` or later.
+     - The sums in A1 and A2 at the load edge, the values in C1 to C9 and
+       the phase in L1 come from the old window and carry on, so up to 12
+       updates, at ``L + 1`` to ``L + 12``, still use it. No history word
+       written before ``L + 1`` is read again. The new sums subtract nothing
+       for their first ``W`` tones, and STATUS bit 1 reads 0 until the last
+       of them has been added. A second change of ``W``, during the refill
+       or after it, restarts again from its own load edge and drops the
+       tones added since the first. A write of the ``W`` already in force
+       restarts nothing.
+   * - ``LOCK_THRESHOLD``
+     - The comparisons that L1 registers at ``L + 1`` and later, so the
+       first counter step with the new threshold is at ``L + 2`` or later.
+     - The phase in L1 at the load edge was compared with the old threshold
+       and counts at ``L + 1`` with that result. The two counters and lock
+       keep their values, so counting goes on across the load.
+
+Resets against transfers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain can meet a transfer that needs the core at any point of
+its handshake. The outcome is set by the edges below, counted as rising edges
+in RTL simulation with ideal clocks. An edge after an event is strictly later
+than it.
+
+=============  ===================================================================
+edge           definition
+=============  ===================================================================
+``S``          ``pclk`` edge at which the transfer starts. Its request leaves at
+               ``S + 1``, the next ``pclk`` edge, unless it waits behind the
+               configuration sent after a reset.
+``A``          ``clk`` edge at which the core takes the request, the fourth after
+               the ``pclk`` edge at which the request leaves (the load edge ``L``
+               of a write, the capture of the status word for a read)
+``p1``, ...    ``pclk`` edges after ``A``
+``R``          ``clk`` edge at which core-ready falls, the first after ``rst_n``
+               falls
+``q1``, ...    ``pclk`` edges after ``R``
+``C``          ``clk`` edge at which core-ready rises, the 34th after ``rst_n``
+               rises
+``E``          first ``pclk`` edge after ``presetn`` falls
+``F1``, ...    ``pclk`` edges after ``presetn`` rises
+=============  ===================================================================
+
+At a ``pclk`` edge the APB domain acts on core-ready as the core held it at the
+second ``pclk`` edge before, and on an acknowledge that the core sent before
+the third ``pclk`` edge before. Without a reset an access therefore has
+``apb_pready`` at 1 from ``p4`` and completes at ``p5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - case
+     - outcome
+   * - core reset, ``R`` at or before the edge at which the core would take
+       the request
+     - The core takes no request from ``R`` until ``C``. The transfer ends with
+       ``apb_pslverr``, which is 1 with ``apb_pready`` from the later of ``S``
+       and ``q3``, and a read returns 0.
+   * - core reset, ``R`` after ``A`` and at or before ``p2``
+     - Core-ready falls in the APB domain no later than the acknowledge
+       arrives, and the transfer ends with ``apb_pslverr`` from ``q3``, which
+       is no later than ``p4``. A write is in force in the core from ``A`` until the reset
+       loads the defaults at ``R``. The APB copy keeps the old value, and the
+       configuration sent again after the reset carries it. A read returns 0.
+   * - core reset, ``R`` after ``p2``
+     - The acknowledge wins, and the transfer completes as without a reset,
+       with ``apb_pready`` at 1 from ``p4``. A write is committed to the APB
+       copy at ``p4``. The core runs on the defaults from ``R`` and holds the
+       written value again from the load edge of the configuration sent after
+       the reset, which carries it. A read returns the status word captured
+       at ``A``.
+   * - ``presetn`` falls before the edge at which a transfer would complete
+     - The transfer is lost. The APB registers take their reset values at
+       ``E``, so ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from
+       ``E`` until the domain leaves reset, and the APB copy holds the
+       defaults. Note that a transfer whose ``apb_pready`` was set at the edge
+       before ``E`` still drives ``apb_pready`` (and the read data) at 1 in
+       the cycle that ends at ``E``. The master is in reset at that edge and
+       must treat the transfer as lost.
+   * - the same, with the request sent before ``E``
+     - The core takes the request at ``A``, because its copy of APB-ready
+       falls only at the second ``clk`` edge after ``E``, and its acknowledge
+       is dropped. A write is in force in the core from ``A`` until the load
+       edge of the defaults sent after the release. When ``E`` comes at or
+       before the edge at which the request would leave, nothing reaches the
+       core.
+   * - access in the first cycles after ``presetn`` rises
+     - The domain leaves reset at ``F3``. A transfer whose ``apb_psel`` is 1
+       there starts at ``F3``, and a local one has ``apb_pready`` at 1 from
+       ``F3``. The defaults always go before any access. They leave at the
+       later of ``F4`` and the third ``pclk`` edge after ``C``, and are loaded
+       at the fourth ``clk`` edge after that. An access that needs the core
+       leaves at the later of ``S + 1`` and the fifth ``pclk`` edge after that
+       load edge, which is ``F9`` when the defaults leave at ``F4``, and a
+       write carries the defaults with its own field replaced. An access that
+       starts at ``F3`` has ``apb_pready`` at 1 from ``F13``.
+   * - first access that needs the core after both resets
+     - The access ends with ``apb_pslverr`` at once, with ``apb_pready`` at 1
+       from ``S``, unless ``C`` is before the second ``pclk`` edge before
+       ``S``. For an access that starts at ``F3`` that edge is ``F1``. With
+       ``d`` the time from the rise of ``rst_n`` to that of ``presetn``, a
+       ``d`` of 21 ns or less always gives ``apb_pslverr`` and one of 32 ns
+       or more never does. Both resets at their minimum length, starting
+       together, give ``d`` = 18.1 ns and ``apb_pslverr``.
+
+From the first ``pclk`` edge after a reset of either domain until the load
+edge of the configuration sent after it, the configuration registers read the
+APB copy, which the core does not hold yet. After an APB reset that copy is
+the defaults, and after a core reset it is the configuration last committed.
+
+In silicon each crossing is bounded only by its maximum delay of one ``clk``
+cycle, and the two clock trees differ in insertion delay. A toggle, a ready
+level or a reset pin that changes less than two ``clk`` cycles before an edge
+of the receiving clock can therefore be taken at that edge or at the next.
+``R`` and ``C`` can then be one ``clk`` edge later than counted above, and
+``E`` and ``F1`` one ``pclk`` edge later. The outcome is free in the windows
+below and follows the rules above outside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - case
+     - either outcome when
+   * - core reset after ``A``
+     - ``R`` is less than two ``clk`` cycles before ``p2``, or ``A`` is less
+       than two ``clk`` cycles before ``p1`` and ``R`` lies between two
+       ``clk`` cycles before ``p2`` and ``p3``
+   * - ``presetn`` against a transfer
+     - ``presetn`` falls less than two ``clk`` cycles before ``S + 1``, which
+       decides only whether the core takes the request. The loss of the
+       transfer is exact.
+   * - access after ``presetn`` rises
+     - never. The defaults have priority inside the APB domain, so the order
+       is fixed. Only the counts move, by one ``pclk`` edge when ``presetn``
+       rises less than two ``clk`` cycles before ``F1``.
+   * - first access after both resets
+     - ``C`` is less than two ``clk`` cycles before ``F1``, or ``presetn``
+       rises less than two ``clk`` cycles before ``F1`` and ``C`` lies between
+       ``F1`` and ``F2``. Whatever the phase of the clocks, a ``d`` of 19 ns
+       or less gives ``apb_pslverr`` and one of 35 ns or more never does.

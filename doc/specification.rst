@@ -386,6 +386,32 @@ core     185.76 x 92.88         17,253
 From here on an RTL change needs a reason from a report, a review or a
 failing test.
 
+Size
+----
+
+The first estimate of the block was about 50,000 placed cells. The first
+synthesis of the full RTL (commit ``2ca15b6``, the project's Yosys script)
+gave the counts below for each allowed value of ``DETECTOR_LANES``.
+
+==============  =========  ==================
+DETECTOR_LANES  cells      logic area (um2)
+==============  =========  ==================
+2               61,987     7,741
+3               67,987     8,411
+4               68,013     8,408
+==============  =========  ==================
+
+``DETECTOR_LANES = 2`` is the allowed value nearest the estimate, so the
+planned size is corrected to about 62,000 synthesized cells at two lanes.
+The frozen RTL gives 62,376 cells after synthesis and 65,128 after
+placement. Nothing is cut from the function to reach the estimate, and no
+cell is added to reach a count.
+
+The ceiling on the synthesized size is 100,000 cells. It is set at twice
+the original estimate, because synthesis settings alone (adder mapping,
+flattening, the ABC script) move the count of this design by up to half.
+The estimate is a planning figure, not a bound.
+
 Valid gaps
 ----------
 
@@ -404,6 +430,18 @@ Clocks
 ``clk`` (941.176 ps) clocks the data path, the loop and the four SRAMs.
 ``pclk`` (10 ns) clocks the APB register file and is asynchronous to ``clk``.
 In scan shift mode both run at 10 ns.
+
+Every pin of both clock trees (buffers, clock gates, register and SRAM clock
+pins) must switch within 80 ps, from 10 to 90%, at every corner and in both
+modes. A slow clock edge turns supply noise at a receiving cell into arrival
+error. At the slow corner a supply excursion the size of the 3% IR-drop
+limit (19 mV of 0.63 V) moves a threshold crossing by 19/504 of the
+transition time, which is 3.0 ps at 80 ps. The seven clock pins from the
+root to a register then add up to 21 ps, inside the 28 ps of setup
+uncertainty. 80 ps is 8.5% of the ``clk`` period and the largest point of
+the cells' Liberty tables (5 to 320 ps, doubling) below a tenth of it, so
+no clock arc is interpolated across the 80 to 160 ps interval. Both mode
+constraints set the limit with ``set_max_transition -clock_path``.
 
 Resets
 ~~~~~~
@@ -427,8 +465,9 @@ from the pins during scan test.
      - Clears the loop (NCO, loop filter, averager, parity, lock, slip
        counters) and loads the default configuration. Samples are ignored and
        the mask is 0 while it lasts. Core-ready stays low for 32 ``clk``
-       cycles after the release, which the APB domain always sees. Any APB
-       access that needs the core ends with ``apb_pslverr``. When core-ready
+       cycles after the release, which the APB domain always sees. An APB
+       access that needs the core and has not been acknowledged two ``pclk``
+       edges before core-ready falls ends with ``apb_pslverr``. When core-ready
        rises, the APB domain sends its whole configuration again. IRQ_STATUS
        is not changed, and no event is reported. ``sts_lock`` falls.
    * - ``presetn``
@@ -440,9 +479,10 @@ from the pins during scan test.
 
 From the first ``pclk`` edge after ``presetn`` falls, ``apb_pready`` is 0
 and no transfer is accepted until the domain leaves reset. A
-transfer that is under way when the reset starts is lost. A transfer whose
+transfer is lost unless it completes before ``presetn`` falls. A transfer whose
 setup phase falls in the first cycles after the release completes normally,
-with wait states until the synchronizer has released the domain.
+with wait states until the synchronizer has released the domain. The exact
+edges are in *Cowslip-TR interface*, *Resets against transfers*.
 
 Crossings
 ~~~~~~~~~

@@ -104,7 +104,9 @@ set leaf_size 24
 set leaf_span 20.0
 set leaf_cell BUFx8_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
+set quadrant_cell BUFx16f_ASAP7_75t_SL
 set root_cell BUFx24_ASAP7_75t_SL
+set half_cell BUFx16f_ASAP7_75t_SL
 set macro_cell BUFx16f_ASAP7_75t_SL
 # gate and balance cells by number of leaves, from one up
 set gate_cells {ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5 ICGx5 ICGx5 ICGx6p67DC ICGx6p67DC ICGx6p67DC ICGx8DC}
@@ -215,20 +217,33 @@ dict for {tap pins} $tap_loads {
   dict set tap_buffers $tap $buffer
   dict lappend quadrant_loads [quadrant_of $tap] [input_of $buffer]
 }
+# A quadrant with branch gates has up to seven loads, and one net over all of them reached 88 ps of slew at the
+# far taps, so the loads of a quadrant are split into groups of at most four, each with a buffer of its own.
+set quadrant_size 4
 set quadrant_buffers {}
 dict for {quadrant pins} $quadrant_loads {
   if {[dict exists $quadrant_gates $quadrant]} {
     lappend pins {*}[dict get $quadrant_gates $quadrant]
   }
-  set location [list [expr {$width * (2 * ($quadrant % 2) + 1) / 4.0}] [expr {$height * (2 * ($quadrant / 2) + 1) / 4.0}]]
-  dict set quadrant_buffers $quadrant [insert_buffer -buffer_cell $tap_cell -load_pins $pins -location $location \
-    -buffer_name clk_quadrant$quadrant -net_name clk_quadrant${quadrant}_net]
+  set part 0
+  foreach group [cluster $pins $quadrant_size 1e6] {
+    dict set quadrant_buffers $quadrant.$part [insert_buffer -buffer_cell $quadrant_cell -load_pins $group \
+      -location [centroid $group] -buffer_name clk_quadrant${quadrant}_$part -net_name clk_quadrant${quadrant}_${part}_net]
+    incr part
+  }
 }
 
-# the root at the clk pin drives the trunk to the die centre and the first h directly, since a second buffer at
-# the centre adds 13 ps to the latest arrival
+# trunk
+# the root at the clk pin drives the trunk to the die centre, where one buffer feeds each half of the h; a
+# single net from the root across the whole h left 111 ps of slew at the quadrant inputs
+set half_buffers {}
+foreach {side pattern offset} {west {[02].*} -1.0 east {[13].*} 1.0} {
+  set pins [lmap buffer [dict values [dict filter $quadrant_buffers key $pattern]] {input_of $buffer}]
+  lappend half_buffers [insert_buffer -buffer_cell $half_cell -load_pins $pins \
+    -location [list [expr {$width / 2.0 + $offset}] [expr {$height / 2.0}]] -buffer_name clk_$side -net_name clk_${side}_net]
+}
 lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
-insert_buffer -buffer_cell $root_cell -load_pins [lmap buffer [dict values $quadrant_buffers] {input_of $buffer}] \
+insert_buffer -buffer_cell $root_cell -load_pins [lmap buffer $half_buffers {input_of $buffer}] \
   -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 1.5}]] -buffer_name clk_root -net_name clk_root_net
 
 # pclk tree

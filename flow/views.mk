@@ -11,7 +11,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/cowslip_tr, .gds .lef .v _ss.lib _ff.lib _ss.sp
 RESERVED_M7_LEF ?= $(VIEWS_DIR)/cowslip_tr.lef
 RESERVED_M7_DEF ?= $(BUILD_DIR)/final/cowslip_tr.def
 
-.PHONY: views check-reserved-m7
+.PHONY: views check-reserved-m7 check-views
 
 views: $(VIEWS)
 	@$(MAKE) --no-print-directory check-reserved-m7
@@ -43,3 +43,22 @@ check-reserved-m7:
 	  $(VIEWS_RUN) scripts/check_reserved_m7.tcl > $(VIEWS_DIR)/reserved_m7.log 2>&1; \
 	  grep '^RESERVED M7' $(VIEWS_DIR)/reserved_m7.log || tail -5 $(VIEWS_DIR)/reserved_m7.log
 	@grep -q '^RESERVED M7 PASS' $(VIEWS_DIR)/reserved_m7.log
+
+# Each corner is timed in two sessions, the block from its netlist and extracted parasitics, then the views
+# under a one-instance wrapper. The check reads what is built and never rebuilds it.
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
+VIEWS_CHECK_CORNERS ?= SS FF
+
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	for corner in $(VIEWS_CHECK_CORNERS); do \
+	  log=$(VIEWS_CHECK_DIR)/views_$$corner.log; \
+	  CHECK_SIDE=block CHECK_CORNER=$$corner CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	    CHECK_SPEF=$(VIEWS_DIR)/cowslip_tr_$$(echo $$corner | tr A-Z a-z).spef $(VIEWS_RUN) scripts/check_views.tcl > $$log 2>&1; \
+	  CHECK_SIDE=views CHECK_CORNER=$$corner CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(VIEWS_RUN) scripts/check_views.tcl >> $$log 2>&1; \
+	  grep -v '^\[' $$log; \
+	  grep -q "^VIEWS $$corner PASS" $$log || status=1; \
+	done; \
+	exit $$status

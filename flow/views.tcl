@@ -116,12 +116,13 @@ switch $view {
     write_spef $views/${design}_$view.spef
     read_spef $views/${design}_$view.spef
 
-    # write_timing_model counts the driving cell of the clock port into every arc, so the model is written
-    # from the functional constraints without set_driving_cell
+    # write_timing_model counts the driving cell of the clock port into every arc, and the port load into every
+    # output arc a second time, so the model is written from the functional constraints without either
     set source [open constraints/${design}_func.sdc]
     set text [read $source]
     close $source
     regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+    regsub -all -line {^\s*set_load\s.*$} $text {} text
     set model_sdc [file tempfile model_path $views/model.sdc]
     puts $model_sdc $text
     close $model_sdc

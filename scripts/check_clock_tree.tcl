@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/pnr_setup.tcl
+source [file dirname [info script]]/clock_network.tcl
 
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/place/$design.odb"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
@@ -45,20 +46,6 @@ foreach flavour {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
-# The SDC's clock-path transition limits are caught as they are set, because the timer offers no query for them.
-set clock_slew_limits [dict create]
-rename set_max_transition sdc_set_max_transition
-proc set_max_transition {args} {
-  global clock_slew_limits
-  set values [lsearch -all -inline -not -glob $args -*]
-  if {"-clock_path" in $args} {
-    foreach clock [lindex $values 1] {
-      dict set clock_slew_limits [get_name $clock] [lindex $values 0]
-    }
-  }
-  sdc_set_max_transition {*}$args
-}
-
 # Case analysis that holds scan_en high is caught as well. OpenSTA passes no rising edge through a clock gate
 # whose SE is held at 1, which leaves every gated register unclocked in shift mode, so the value is released once
 # the SDC is read. The tree is the same in both modes and is measured unchanged.
@@ -97,39 +84,6 @@ proc latency {pin} {
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Walks the clock network of one clock from its source, through buffers, inverters, gates and muxes to the sinks.
-proc clock_pins {clock} {
-  set found {}
-  set queue [lmap source [get_property $clock sources] {get_nets [get_full_name $source]}]
-  set seen [dict create]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set name [get_full_name $net]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {![sta::is_clock $pin]} {
-        continue
-      }
-      lappend found $pin
-      if {[get_property $pin direction] ne "input"} {
-        continue
-      }
-      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-        if {[sta::is_clock $output]} {
-          lappend queue {*}[get_nets -quiet -of_objects $output]
-        }
-      }
-    }
-  }
-  return $found
 }
 
 proc repeater {cell} {
@@ -261,22 +215,7 @@ foreach clock [all_clocks] {
     lappend failures [format "%d clock pins of %s sinks are over %.0f ps of slew, the first is %s" \
       [llength $slow_sinks] $name $sink_slew_limit [lindex $slow_sinks 0]]
   }
-  if {[dict exists $clock_slew_limits $name]} {
-    set limit [dict get $clock_slew_limits $name]
-    set over 0
-    foreach pin $tree {
-      if {[get_property $pin slew_max] > $limit} {
-        incr over
-      }
-    }
-    puts [format "%-5s %6d tree pins, worst slew %.1f ps at %s, limit %.1f ps" $name [llength $tree] $worst_slew $worst_pin $limit]
-    if {$over > 0} {
-      lappend failures [format "%d pins of the %s tree are over the slew limit of %.1f ps" $over $name $limit]
-    }
-  } else {
-    puts [format "%-5s %6d tree pins, worst slew %.1f ps at %s, no clock-path limit in %s" $name [llength $tree] \
-      $worst_slew $worst_pin [file tail $sdc]]
-  }
+  puts [format "%-5s %6d tree pins, worst slew %.1f ps at %s" $name [llength $tree] $worst_slew $worst_pin]
 }
 
 if {[llength $failures] == 0} {

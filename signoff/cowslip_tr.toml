@@ -116,6 +116,20 @@ command = "make check-clock-tree CHECK_ODB=build/cowslip_tr/final/cowslip_tr.odb
 says = "CLOCK TREE func SS FAIL"
 
 [[fault]]
+name = "weak_clock_buffers"
+build = "env THREADS=4 DAMAGE=weak_clock_buffers DAMAGE_INPUT=build/cowslip_tr/final/cowslip_tr.odb DAMAGE_OUTPUT=build/cowslip_tr/final/cowslip_tr.odb openroad -no_init -no_splash -threads 4 -exit tests/faults/damage_checks.tcl"
+needs = ["build/cowslip_tr/final/cowslip_tr.odb", "build/cowslip_tr/views/cowslip_tr_ss.spef"]
+command = "make check-clock-slew CHECK_ODB=build/cowslip_tr/final/cowslip_tr.odb CHECK_DIR=build/faults/slew CLOCK_SLEW_MODES=func CLOCK_SLEW_CORNERS=SS"
+says = "CLOCK SLEW func SS FAIL"
+
+[[fault]]
+name = "late_output_arcs"
+build = "tclsh tests/faults/late_output_arcs.tcl"
+needs = ["build/cowslip_tr/views/cowslip_tr_ss.lib", "build/cowslip_tr/views/cowslip_tr.lef", "build/cowslip_tr/views/cowslip_tr.v", "build/cowslip_tr/views/cowslip_tr_ss.spef"]
+command = "make check-views VIEWS_CHECK_CORNERS=SS VIEWS_CHECK_DIR=build/faults/views"
+says = "VIEWS SS FAIL"
+
+[[fault]]
 name = "rotated_sram"
 build = "env DAMAGE=rotated_sram DAMAGE_INPUT=build/cowslip_tr/place/cowslip_tr.odb DAMAGE_OUTPUT=build/cowslip_tr/place/cowslip_tr.odb openroad -no_init -no_splash -exit tests/faults/damage_floorplan.tcl"
 needs = ["build/cowslip_tr/place/cowslip_tr.odb", "build/cowslip_tr/floorplan/cowslip_tr.odb"]

@@ -84,6 +84,14 @@ switch $::env(DAMAGE) {
       }
     }
   }
+  weak_clock_buffers {
+    # the quadrant buffers of the clk tree drop to the smallest size
+    foreach inst [$block getInsts] {
+      if {[string match clk_quadrant* [$inst getName]]} {
+        $inst swapMaster [$db findMaster BUFx2_ASAP7_75t_SL]
+      }
+    }
+  }
   default {
     error "unknown damage $::env(DAMAGE)"
   }
