@@ -296,8 +296,10 @@ sample. Register FREQ_OFFSET returns its bits 39:8, so one unit there is
 Lock detector
 ~~~~~~~~~~~~~
 
-For each valid phase the detector compares ``|e|`` with LOCK_THRESHOLD, and
-the phase is inside when ``|e|`` is less than the threshold. A
+For each valid phase the detector compares ``|e|`` with LOCK_THRESHOLD in
+stage L1, where the result is registered with the gain products, and the
+phase is inside when ``|e|`` is less than the threshold. The counters step in
+L2. A
 counter of consecutive phases inside the threshold (saturating at 255) and one
 of consecutive phases outside it (saturating at 15) each clear on the other
 kind. Lock is set when the first counter reaches 255 and cleared when the
@@ -354,7 +356,7 @@ D2       signed sums, one tone per valid block
 A1       moving sum, history write
 A2       fold and normalization
 C1-C9    CORDIC, two micro-rotations per stage; C9 also rounds the phase
-L1       gain products
+L1       gain products, lock comparison
 L2       integrator and frequency word
 N1       ``fn`` and ``D``
 N2       lane delays, wraps, offsets, ``mu``, mask

@@ -55,8 +55,9 @@ of each run are in `runs/`.
   the symbol centre, so the lock threshold is a quarter turn and lock can rise
   and fall a few times during pull-in at +-200 ppm, each time with an
   interrupt event (*Loop design* in the specification).
-- The testbench loads configuration only while the data path is drained, so
-  a load that meets a tone in flight (one averager line) is not covered.
+- The testbench places configuration loads in mid-traffic with ideal clocks,
+  where a load always takes the fourth `clk` edge after the request leaves.
+  The fifth edge that the synchronizer can give in silicon is not simulated.
 - The output clamp never acts, because the exact coefficients keep outputs
   within -120 to 117.
 - Power and IR drop rest on the SRAM's typical-only view and the assumed 3 mW
