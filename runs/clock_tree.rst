@@ -12,12 +12,12 @@ The stitch orders the flops of each clock by location, seven slices of clk
 flops by bearing from the scan pins and one pclk chain, each a serpentine
 shortened by segment reversals. No chain ends on a synchronizer flop.
 
-=====  =====  ======  =========
-chain  clock  flops   wire (um)
-=====  =====  ======  =========
-0-6    clk    670-671 830-1108
-7      pclk   168     248
-=====  =====  ======  =========
+=====  =====  =======  =========
+chain  clock  flops    wire (um)
+=====  =====  =======  =========
+0-6    clk    670-671  830-1108
+7      pclk   168      248
+=====  =====  =======  =========
 
 ``scan_en`` had been left as one unbuffered net of 4,920 loads (about 40 ns
 of slew), because the placer skips a net that case analysis holds constant.

@@ -101,66 +101,9 @@ checks on the final database passed: four-state reset run, SLVT share
 (1.04%), broadcast fanout (worst 15 loads), stage slack, clock tree at both
 corners and modes, scan shift and the floorplan check.
 
-Worst slack per pipeline stage
-------------------------------
+Stage slack and fanout
+----------------------
 
-From ``make check-stage-slack`` on the final database of route-2 with the
-sign-off run's SS parasitics (func mode, propagated clocks). Hold at FF is
-+10.3 ps at worst (sign-off's figure), in the B2 to F1 transfer.
-
-::
-
-  stage   endpoints   setup (ps)    hold (ps)
-  I0            194        315.7         37.2
-  I1            387        522.9         40.4
-  F1           1722         45.7         34.3
-  F2           1594         56.2         32.7
-  F3           1274         32.4         32.6
-  F4            538         42.6         39.0
-  R1            530        182.5         36.2
-  D1            391         34.0         40.4
-  D2             83         38.5         38.0
-  A1            503        105.3         38.7
-  A2             77         22.5         38.5
-  C1             90         36.5         41.3
-  C2            117         38.3         42.1
-  C3            123         39.4         40.2
-  C4            123         39.5         42.3
-  C5            123         48.3         41.0
-  C6            123         50.3         36.0
-  C7            123         47.5         38.7
-  C8             91         40.8         42.2
-  C9             35        123.8         42.9
-  L1            193         32.3         39.9
-  L2            192         31.7         38.4
-  N1            161         49.3         36.8
-  N2             97         65.5         39.8
-  B1            194        195.1         38.1
-  B2            306        108.3         37.2
-  slips          68         48.9         37.4
-  CDC           224        153.1         38.3
-  APB           312        793.5         36.7
-  resets          8        816.4         37.9
-  ports         176        221.0         98.4
-
-Broadcast fanout
-----------------
-
-From ``make check-fanout`` on the same database. Loads are counted through
-buffers and inverters, and the limit is 24.
-
-::
-
-  registers         count   most loads
-  n2_offset             4            3
-  n2_mu                40            3
-  n2_mask               4            2
-  b1_offset             8            9
-  b1_mu                80            2
-  b1_mask               8            2
-  b2_offset_i          32           13
-  b2_offset_q          32           13
-  b2_mu                80            8
-  b2_mask               8            2
-  f1_code             256           15
-  f1_mask               8            2
+Route-2's worst stage was A2 at +22.5 ps and its worst broadcast fanout 15
+loads. The record of the signed-off run replaces them (*Stage slack and
+broadcast fanout*).

@@ -4,21 +4,27 @@ Runs
 Timing is at SS with the func constraints. WNS and TNS are setup, hold is the
 worst hold slack (ideal clocks before the clock tree). Area is the core.
 
-========  =======  ===============  ========  =========  ========  ========  =====  ====================
-run       commit   stage reached    WNS (ps)  TNS (ns)   hold (ps) overflow  DRC    area
-========  =======  ===============  ========  =========  ========  ========  =====  ====================
-place-1   6337702  placement        -40.2     -1.14      +18       0         n/a    191.16 x 95.58 um
-place-2   2b16d54  placement        -42.4     -1.76      +18.5     0         n/a    185.76 x 92.88 um
-place-3   d9bbb3a  placement        -28.0     -1.01      +18       0         n/a    185.76 x 92.88 um
-cts-1     fb59461  clock tree       +5.3      0          +4.8 FF   n/a       n/a    185.76 x 92.88 um
-route-1   bf0c80e  sign-off FAIL    +22.3     0          +2.4 FF   0         0      185.76 x 92.88 um
-route-2   db11fa3  SIGNOFF PASS     +22.5     0          +10.3 FF  0         0      185.76 x 92.88 um
-========  =======  ===============  ========  =========  ========  ========  =====  ====================
+========  =======  ===============  ========  ========  =========  ========  =====  ====================
+run       commit   stage reached    WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC    area
+========  =======  ===============  ========  ========  =========  ========  =====  ====================
+place-1   6337702  placement        -40.2     -1.14     +18        0         n/a    191.16 x 95.58 um
+place-2   2b16d54  placement        -42.4     -1.76     +18.5      0         n/a    185.76 x 92.88 um
+place-3   d9bbb3a  placement        -28.0     -1.01     +18        0         n/a    185.76 x 92.88 um
+cts-1     fb59461  clock tree       +5.3      0         +4.8 FF    n/a       n/a    185.76 x 92.88 um
+route-1   bf0c80e  sign-off FAIL    +22.3     0         +2.4 FF    0         0      185.76 x 92.88 um
+route-2   db11fa3  SIGNOFF PASS     +22.5     0         +10.3 FF   0         0      185.76 x 92.88 um
+clean-1   b5ab1da  SIGNOFF PASS     +22.5     0         +10.3 FF   0         0      185.76 x 92.88 um
+trial     6dba499  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+clean-2   7955c85  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+release   RELEASE  release PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
 place-3 the frozen RTL with the two-lane loop defaults. The records are *Trial
 synthesis and first placement* (place-1, place-2) and *Scan chains and clock
 tree* (cts-1, on place-3) and *Routing and sign-off* (route-1, route-2).
 From cts-1 on, timing is at every corner with propagated clocks, and the
-routed figures are sign-off's own, with extracted parasitics. Sign-off's
-figures of route-2 are in ``signoff.csv``.
+routed figures are sign-off's own, with extracted parasitics. clean-1 repeats
+route-2 by ``make signoff`` in a fresh clone, and clean-2 builds the split
+clock trunk the same way (*Closure*). The release run judges clean-2's build
+(*Release 1.0*). Sign-off's figures of clean-2 are in ``signoff.csv``.

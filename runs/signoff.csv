@@ -2,16 +2,16 @@ name,figure,value
 cowslip_tr,bench_io_latency_cycles,7
 cowslip_tr,bench_loop_latency_cycles,20
 cowslip_tr,bench_samples_per_cycle,3.9992
-cowslip_tr,cell_area_um2,8467.38
+cowslip_tr,cell_area_um2,8452.67
 cowslip_tr,core_area_um2,17253.4
 cowslip_tr,die_area_um2,18065.2
 cowslip_tr,excepted_endpoints,2272
 cowslip_tr,exceptions,20
-cowslip_tr,hold_slack_ns,0.010293
+cowslip_tr,hold_slack_ns,0.007938
 cowslip_tr,max_delays_ns,5.94118
 cowslip_tr,period_ns,0.941176
-cowslip_tr,power_mw,71.0549
-cowslip_tr,setup_slack_ns,0.022494
+cowslip_tr,power_mw,71.0231
+cowslip_tr,setup_slack_ns,0.033044
 cowslip_tr,synth_cells,62376
 cowslip_tr,timed_endpoints,20342
-cowslip_tr,wire_length_um,214576
+cowslip_tr,wire_length_um,214438
