@@ -54,7 +54,8 @@ reading of the plan.
      - Core-ready level low for at least 32 ``clk`` cycles, ``apb_pslverr``
        while it is low, the whole configuration resent when it rises, edge
        flops reloaded during reset, defaults sent once after an APB reset.
-     - bench ``reset_core``, ``reset_apb``, ``sweep_core``, ``sweep_apb``
+     - bench ``reset_core``, ``reset_apb``, ``sweep_core``, ``sweep_apb``,
+       ``reset_sweep``
    * - DR-06
      - Between slips lane 0 keeps its parity, so the lane set {0, 1, 2} adds
        an uncancelled term each cycle and the tone's imaginary part never

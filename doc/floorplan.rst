@@ -131,12 +131,12 @@ M5       0.12        1.35, VDD and VSS 0.675     crosses the SRAMs
 M6       0.288       2.7, VDD and VSS 1.35       crosses the SRAMs
 M7       0.544       under each M9 strap         outside the reserved groups
 M8       1.6         10.8, VDD and VSS 5.4
-M9       1.6         two pairs in each span      block pins
+M9       1.6         one pair in each span       block pins
 =======  ==========  ==========================  ==============================
 
-Supply reaches the core from the M9 pins. Each span between two reserved
-groups holds two VDD and VSS pairs of M9 straps, one next to each group, and
-the narrow spans at the west and east core edges hold one pair each. Every M9
+Supply reaches the core from the M9 pins. Each of the nine spans between two
+reserved groups holds one VDD and VSS pair of M9 straps, and the narrow spans
+at the west and east core edges hold none. Every M9
 strap stands on an M7 strap of its own, because the grid generator cannot
 connect M6 to M9 past the parallel M8 straps. All stacks from M6 to M9 land
 in the spans, so no via touches M7 inside a group. The widest gap without a
@@ -148,12 +148,12 @@ straps over the macros pick up.
 The static drop must stay within 3% of the supply on each rail, with 3 mW for
 each SRAM. The M5 pitch matters most, because it sets the length of the rail
 between two stacks and the number of stacks that feed the rails. With M5 and
-M6 at 5.4 um and one M9 pair in each span, an earlier placed netlist of
-332 mW dropped 8.5% on VDD and 10.8% on VSS. The grid above dropped 1.90% on
-VDD and 2.05% on VSS at 267 mW on that netlist, and 2.51% on the frozen one.
-These are estimates at the slow corner with the default switching activity
-and the typical-only view of the SRAM. The workload activity and the routed
-grid give the figure that counts.
+M6 at 5.4 um, an earlier placed netlist of 332 mW dropped 8.5% on VDD and
+10.8% on VSS. The grid above dropped 1.90% on VDD and 2.05% on VSS at 267 mW
+on that netlist, and 2.51% on the frozen one. These are estimates at the slow
+corner with the default switching activity and the typical-only view of the
+SRAM. With the workload activity on the routed grid of run clean-2, sign-off
+measured 1.16% on VDD and 1.20% on VSS at 71.0 mW.
 
 Placement
 ~~~~~~~~~
@@ -195,15 +195,16 @@ tree cells are SLVT, which saves about 35 ps of insertion.
 
 The SRAM clock pins are disconnected before the tree is built and each hangs
 on a buffer of its own on the south-east quadrant net, which reaches them
-about 45 ps ahead of the registers and covers most of the macro's 50 ps input
+about 35 ps ahead of the registers at SS and covers most of the macro's 50 ps input
 hold. ``pclk`` has a small tree of its own for the APB register file (two
 gates, one balance buffer and seven leaves).
 
 =====================================  ===================  ===================
-figure (run cts-1)                     SS                   FF
+figure (run clean-2, extracted)        SS                   FF
 =====================================  ===================  ===================
-insertion min / mean / max             166 / 196 / 214 ps   116 / 135 / 151 ps
-skew                                   47.8 ps              34.7 ps
-port registers about the mean          -17.9 to +13.8 ps    -10.8 to +9.6 ps
-SRAM clock pins about the mean         -40.8 to -46.3 ps    -21.5 to -27.3 ps
+insertion min / mean / max             170 / 191 / 211 ps   118 / 131 / 145 ps
+skew                                   40.9 ps              26.3 ps
+port registers about the mean          -17.2 to +7.7 ps     -11.3 to +3.2 ps
+SRAM clock pins about the mean         -32.5 to -38.0 ps    -15.1 to -20.7 ps
+worst clock pin slew                   70.7 ps              69.3 ps
 =====================================  ===================  ===================

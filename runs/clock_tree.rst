@@ -64,3 +64,7 @@ The lowest stages at SS are A2 +5.3 ps, D1 +5.8 ps, L1 +6.9 ps and C3 and C4
 48 um trunk and the 190 um H form one net. A centre buffer would lower it to
 89 ps for 13 ps more insertion. No register pin is affected, and the SDC sets
 no clock-path slew limit.
+
+The clock transition limit of 80 ps that the constraints now set led to a
+split trunk and split quadrant nets, rebuilt from this stage in run clean-2
+(*Closure*).

@@ -16,7 +16,7 @@ route-2   db11fa3  SIGNOFF PASS     +22.5     0         +10.3 FF   0         0  
 clean-1   b5ab1da  SIGNOFF PASS     +22.5     0         +10.3 FF   0         0      185.76 x 92.88 um
 trial     6dba499  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
 clean-2   7955c85  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
-release   RELEASE  release PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+release   fddaec5  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
 ========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and

@@ -11,43 +11,61 @@ SystemVerilog with the project's own Yosys and OpenROAD scripts.
 
 ![routed block](runs/routed.png)
 
-The RTL is frozen at commit `d9bbb3a` (two detector lanes, latencies 7 and
-20 cycles, die 190.08 x 95.04 um). The routed block of run route-2 gives
-SIGNOFF PASS in modes `func` and `shift` at SS, TT and FF, and the project's
-own checks pass on it. That run was built stage by stage in one build folder,
-whose stages are redone on any change of their inputs' content; a single
-`make signoff` from a clean checkout has not yet been run end to end, so the
-block is not yet signed off by that rule. The table gives the targets against the measured
-figures and the run that measured each.
+Release 1.0 is signed off. One `make signoff THREADS=8` in a fresh clone of
+commit `7955c85` (run clean-2) built every stage and gave SIGNOFF PASS in
+modes `func` and `shift` at SS, TT and FF, and every own check passed on its
+final database. The release run (`signoff run signoff/cowslip_tr.toml
+--release`, commit `fddaec5`, which adds only records) gave SIGNOFF PASS on
+the same build with nothing open. The RTL is frozen at commit `d9bbb3a`.
+Every measured figure below comes from clean-2 and its release run.
 
-| target | required | measured | run |
+| target | required | measured | source |
 |---|---|---|---|
 | throughput, valid samples per polarization per cycle | >= 3.999 | 3.9992 | bench `workload` |
 | input to output latency | <= 10 cycles | 7 | bench `workload`, gate level too |
 | loop latency | <= 22 cycles | 20 | bench `workload`, gate level too |
-| setup slack, func, SS / TT / FF | >= 0 | +22.5 / +287.5 / +336.9 ps (TNS 0) | route-2 sign-off |
-| hold slack, func, SS / TT / FF | >= 0 | +32.6 / +18.6 / +10.3 ps | route-2 sign-off |
-| setup / hold slack, shift, SS / FF | >= 0 | +500.5 / +10.3 ps | route-2 sign-off |
-| clock insertion at SS, skew | about 250 ps or less | 178 ps mean, 47.5 ps skew | route-2 sign-off |
-| port registers about the mean clock arrival | within 30 ps | 21.0 ps port skew | route-2 sign-off |
-| router violations, DRC, LVS | 0, clean, clean | 0, 0 (40 of 200 windows), pass | route-2 sign-off |
-| antennas | 0 | no rules in the kit | route-2 sign-off |
-| global-route overflow | 0 | 0 | route-2 |
-| utilization at floorplan | 54% | 53.8% (56.1% placed) | route-2 |
-| outline | 2:1 | 190.08 x 95.04 um die, 18,065 um2 | route-2 |
-| cells | about 50,000 placed | 62,376 synthesized, 65,128 placed | route-2 sign-off |
-| SLVT share | <= 32% | 1.04% | route-2, own check |
-| broadcast fanout through buffers | <= 24 loads | 15 | route-2, own check |
-| static IR drop, 3 mW per SRAM | <= 3% per rail | 1.20% (estimate, typical-only SRAM) | route-2 sign-off |
-| power, workload | | 71.1 mW (estimate) | route-2 sign-off |
-| coverage, lines and branches | >= 90% | 99.5%, 99.4% | route-2 sign-off |
-| mutants caught | 85% and 70% | 100%, 100% | route-2 sign-off |
+| setup slack, func, SS / TT / FF | >= 0 | +33.0 / +289.8 / +332.4 ps (TNS 0) | sign-off |
+| hold slack, func, SS / TT / FF | >= 0 | +33.1 / +19.4 / +7.9 ps | sign-off |
+| setup / hold slack, shift, SS / FF | >= 0 | +498.6 / +7.9 ps | sign-off |
+| clock insertion at SS, skew | about 250 ps or less | 191 ps mean, 40.9 ps skew | sign-off |
+| clock transition on every tree pin, SS / TT / FF | <= 80 ps | 70.7 / 68.6 / 69.3 ps | own check |
+| port registers about the mean clock arrival | within 30 ps | 18.4 ps port skew | sign-off |
+| router violations, DRC, LVS | 0, clean, clean | 0, 0 (40 of 200 windows), pass | sign-off |
+| antennas | 0 | no rules in the kit | sign-off |
+| global-route overflow | 0 | 0 | route stage |
+| utilization at floorplan | 54% | 53.8% (56.0% placed) | sign-off |
+| die, frozen outline | 2:1, at most 18,066 um2 | 190.08 x 95.04 um, 18,065 um2 | sign-off |
+| cells | about 50,000 placed | 62,376 synthesized, 64,914 placed | sign-off |
+| SLVT share | <= 32% | 1.10% | own check |
+| broadcast fanout through buffers | <= 24 loads | 15 | own check |
+| static IR drop, 3 mW per SRAM | <= 3% per rail | 1.20% (estimate, typical-only SRAM) | sign-off |
+| power, workload | | 71.0 mW (estimate) | sign-off |
+| coverage, lines and branches | >= 90% | 100%, 100% | sign-off |
+| mutants caught | 85% and 70% | 100%, 100% | sign-off |
 | reserved M7 groups open in the LEF | 10 groups | 10 routed across | `make views` |
+| timing views against the block | | within 10 ps per port group, SS and FF | own check |
 
-The design is larger than planned: 62,376 cells at two detector lanes against
-the estimate of about 50,000 (68,013 at four lanes), with nothing cut or
-padded. Open items stand in `signoff/pending`. The run table and the records
-of each run are in `runs/`.
+The design is larger than the first estimate: 62,376 synthesized cells at
+two detector lanes against about 50,000 (68,013 at four lanes), with
+nothing cut or padded. The specification's size section gives the corrected
+planned size and the ceiling. The run table and the records are in `runs/`
+(*Closure*, *Release 1.0*, *Stage slack and broadcast fanout*), and
+`runs/signoff.csv` holds sign-off's figures of clean-2.
+
+## Deliverables
+
+| deliverable | where | built by |
+|---|---|---|
+| RTL, one module per file | `rtl/` | |
+| testbench, reference model and cases | `tb/`, `model/`, `tests/cases/` | `make bench` |
+| constraints by mode | `constraints/` | |
+| synthesized netlist | `build/cowslip_tr/synth/` | `make synth` |
+| scan flops, floorplan, power grid, placement | `build/cowslip_tr/{scan,floorplan,pdn,place}/` | `make place` |
+| scan chains, clock tree, routing, ECO, GDS | `build/cowslip_tr/{stitch,cts,route,eco,final}/` | `make final` |
+| GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC | `build/cowslip_tr/views/` | `make views` |
+| sign-off and own checks | `build/signoff/`, `build/checks/` | `make signoff` |
+| specification, interface, integration notes, design review | `doc/` | |
+| run records | `runs/` | |
 
 ## Known limitations
 
@@ -58,14 +76,19 @@ of each run are in `runs/`.
 - The testbench places configuration loads in mid-traffic with ideal clocks,
   where a load always takes the fourth `clk` edge after the request leaves.
   The fifth edge that the synchronizer can give in silicon is not simulated.
+- A write that a core reset cuts short is in force in the core for at most
+  17 cycles, which no output or status word shows, and a core that ignored
+  APB-ready would pass every bench run.
 - The output clamp never acts, because the exact coefficients keep outputs
   within -120 to 117.
 - Power and IR drop rest on the SRAM's typical-only view and the assumed 3 mW
   per macro. The DRC deck ran on 40 of the die's 200 windows.
-- The RTL comparison proves all but 1,137 of 15,925 points; those rest on
-  20,000 random cycles.
-- The clock trunk's slew is 111 ps at the quadrant buffer inputs; no register
-  clock pin is above 36.5 ps.
+- The RTL comparison proves all but 1,137 of 15,925 points, which rest on
+  20,000 random cycles. They are Farrow sums and Booth multiply-adds that the
+  comparison does not settle, and no synthesis setting completes the proof
+  (*Closure*).
+- The kit's extraction rules hold one corner, so SS, TT and FF share one set
+  of parasitics. The timing views are checked in mode `func` only.
 
 ## Tools
 
@@ -83,12 +106,14 @@ command, which the project requires and does not contain.
 | `make bench` | the testbench through `signoff` |
 | `make final` | every stage to the routed database, its netlist and GDS |
 | `make views` | GDS, LEF, Liberty for SS and FF, netlist, SPEF and SDC, and the LEF check of the reserved M7 groups |
-| `make signoff` | everything from a clean checkout, the `signoff` command and the own checks on the final database |
-| `make checks` | the project's own checks (four-state reset run, SLVT share, broadcast fanout, stage slack, clock tree, scan shift) |
+| `make signoff` | everything from a clean checkout, the `signoff` command, the own checks on the final database and the views check |
+| `make checks` | the project's own checks (four-state reset run, SLVT share, broadcast fanout, stage slack, clock tree, clock slew, scan shift) |
+| `make check-views` | the LEF and Liberty views under a one-instance wrapper against the block's own timing |
 
-`.ci/run` installs what the checks need and calls `make ci`. Stages are
-redone when the content of their inputs changes. `THREADS` (default 8) pins
-the thread count.
+`.ci/run` installs what the checks need and calls `make ci`, which took 9
+minutes in a fresh clone. Stages are redone when the content of their inputs
+changes. `THREADS` (default 8) pins the thread count. A release is
+`make signoff` followed by `signoff run signoff/cowslip_tr.toml --release`.
 
 ## Documents
 
