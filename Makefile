@@ -21,6 +21,7 @@ include flow/cts.mk
 include flow/route.mk
 include flow/views.mk
 include flow/checks.mk
+include flow/eco1.mk
 
 # settings that are not files, the lane count and the tool versions, go into a file that is rewritten only
 # when they change, so that they count in the stage checksum like any other input
@@ -74,17 +75,19 @@ early: $(BUILD_DIR)/place/$(DESIGN).odb
 ci:
 	scripts/ci.sh
 
-# sign-off from a clean checkout: every stage to GDS and the views, the signoff command, then the own checks
-# on the final database and on the views; each step runs even when an earlier one fails, and the target fails
-# if any did
+# sign-off from a clean checkout: every stage to GDS and the views, release 1.1's change on release 1.0's
+# database, the signoff command on both, then the own checks on both final databases and their views; each
+# step runs even when an earlier one fails, and the target fails if any did
 FINAL_ODB = $(BUILD_DIR)/final/$(DESIGN).odb
 # the extraction rules are the same at every corner, so one file serves the slow and the fast checks
 FINAL_SPEF = $(BUILD_DIR)/views/$(DESIGN)_ss.spef
 
-signoff: final views
+signoff: final views eco
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in
 it. Each finding below was shown with a failing case and is fixed in the
 specification. No requirement was eased. The last column names the test or
 run that covers the finding. Findings DR-15 to DR-18 came from a second
-reading of the plan.
+reading of the plan, and DR-19 to DR-23 from the reading of the plan for the
+lock change of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,53 @@ reading of the plan.
      - The groups stay routing blockages in the layout and are left open in
        the LEF, which obstructs the rest of M7.
      - LEF check in ``make views``, which routes one wire through each group
+   * - DR-19
+     - The frozen table of the change was planned with a start alone, which
+       sign-off refuses. Logic, netlist and clock tree change by intent once
+       registers are added, release 1.0 fills every row, and its repair
+       leaves resized cells free to move in legalization.
+     - high
+     - Ports, pins, pin order, outline and placement are kept, with reasons
+       for the rest. Fill gives way only under the new cells and is put back
+       elsewhere, every start cell is locked while the new cells are
+       legalized, and goals bound moved, removed and added cells and
+       rerouted nets.
+     - ``frozen`` and ``goals`` of ``cowslip_tr_eco1``
+   * - DR-20
+     - An 11-bit inside count for a run of 2,048 gives bits 7:0 of 0x00 at the
+       256th inside phase where release 1.0's cells hold 0xFF, so ``equiv``
+       fails on registers matched by name and the layout would lose start
+       cells.
+     - high
+     - The 8-bit inside count and its saturation stay. A 12-bit extension
+       count steps while it stands at 255 and clears with it, and its
+       terminal count joins the set terms of lock and of the lock-acquired
+       event.
+     - ``equiv`` and ``rtl`` of ``cowslip_tr_eco1``
+   * - DR-21
+     - Flops added on the routed database would be plain flops in no chain,
+       and the scan shift test would still read release 1.0's stitched
+       database and pass.
+     - high
+     - The twelve extension flops are scan flops spliced into the nearest
+       ``clk`` chain. The change writes its own chain list, and the scan
+       shift test runs on its final database.
+     - scan shift on the final database of ``cowslip_tr_eco1``
+   * - DR-22
+     - A set threshold derived from LOCK_THRESHOLD changes the field's
+       meaning. At a threshold of 18,184 and a constant ``|e|`` of 18,183
+       release 1.0 locks after 255 phases, while a set threshold of half the
+       field never locks.
+     - medium
+     - The rule counts run length alone, so LOCK_THRESHOLD keeps its meaning
+       and its load edge.
+     - bench case of the set rule's boundary
+   * - DR-23
+     - The bench's lock waits assume 255 phases, the constant-phase case no
+       longer reaches lock, and cases regenerated from the patched model
+       cannot show that outputs other than lock stayed the same.
+     - medium
+     - Waits come from the run of 4,351 phases, the lock time at the bench's
+       fast-lock settings is bounded, and release 1.0's committed cases are
+       played on release 1.1 with only the lock outputs masked.
+     - bench replay run on RTL and gate netlists, mutants of release 1.1

@@ -299,12 +299,23 @@ Lock detector
 For each valid phase the detector compares ``|e|`` with LOCK_THRESHOLD in
 stage L1, where the result is registered with the gain products, and the
 phase is inside when ``|e|`` is less than the threshold. The counters step in
-L2. A
-counter of consecutive phases inside the threshold (saturating at 255) and one
-of consecutive phases outside it (saturating at 15) each clear on the other
-kind. Lock is set when the first counter reaches 255 and cleared when the
-second reaches 15. A core reset clears lock and both counters. Each rise of
-lock is a lock-acquired event and each fall outside a reset a lock-lost event.
+L2. A counter of consecutive phases inside the threshold (the inside count,
+saturating at 255) and one of consecutive phases outside it (the outside
+count, saturating at 15) each clear on the other kind. A third counter, the
+extension count of 12 bits, steps on every inside phase that finds the inside
+count at 255, saturates at 4095 and clears with the inside count, on an
+outside phase or a core reset.
+
+Lock is set by an inside phase that finds the inside count at 255 and the
+extension count at 4095, which is the 4,351st consecutive phase inside
+(255 + 4,096). It is cleared when the outside count reaches 15. A core reset
+clears lock and the three counters. Each rise of lock is a lock-acquired
+event and each fall outside a reset a lock-lost event. A change of
+LOCK_THRESHOLD leaves the counters and lock as they are.
+
+Release 1.0 has no extension count and sets lock when the inside count
+reaches 255. Its rule and the choice of the longer run are compared in
+*Lock qualification*.
 
 Loop design
 ~~~~~~~~~~~
@@ -321,6 +332,30 @@ The figures below are measured by the reference model on a raised-cosine QPSK
 signal.
 
 .. include:: loop_design.rst
+
+Lock qualification
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 sets lock after 255 consecutive phases inside the threshold. With
+two detector lanes the phase passes slowly through zero between two slips
+during pull-in, and it can stay inside for up to about one slip period, 1,250
+blocks at +-200 ppm and longer at smaller offsets. Lock then rises, falls
+again at the next slip and gives a lock-acquired and a lock-lost event to a
+loop that has not settled. Release 1.1 lengthens the run that sets lock and
+keeps everything else, the threshold's meaning included. A set threshold
+below LOCK_THRESHOLD was not taken, because it changes what the field means
+and a low one could never give lock.
+
+The run must be longer than any inside run that a later fall undoes. Over
+the loop study's eight signal timings and eight more, that run reached 1,241
+phases at +-200 ppm and 3,887 at offsets between 60 and 150 ppm, where slips
+come further apart. Release 1.1 sets lock on the 4,351st phase, 255 on the
+inside count and 4,096 on the extension count, whose terminal count is all
+ones. That is 3.5 times the longest such run at +-200 ppm and 12% above it at
+the intermediate offsets, and it adds 4,096 blocks to every lock time. The
+longest lock time at each offset stays within 16,384 blocks.
+
+.. include:: lock_qualification.rst
 
 Latencies
 ---------

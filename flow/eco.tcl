@@ -26,15 +26,8 @@ set_routing
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* BUF*_SL HB*_SL INV*_SL}
 
 # parasitics
-# sign-off's extraction serves only when it is newer than the routed database, since an older one belongs to
-# another layout. Otherwise the route stage's own extraction is read.
-set signoff_spef [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "build/signoff/$design/parasitics"}]
-set spef_files [list $signoff_spef/SS.spef $signoff_spef/FF.spef]
-foreach file $spef_files {
-  if {![file exists $file] || [file mtime $file] < [file mtime $routed]} {
-    set spef_files [list $build_dir/route/$design.spef $build_dir/route/$design.spef]
-  }
-}
+# the route stage's own extraction, so that a rebuild reads the same parasitics as a clean build
+set spef_files [list $build_dir/route/$design.spef $build_dir/route/$design.spef]
 foreach corner {slow fast} file $spef_files {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
   read_spef -corner $corner $file

@@ -12,10 +12,11 @@ PNR_FINAL_INPUTS = $(BUILD_DIR)/eco/cowslip_tr.odb flow/final.tcl flow/pnr_setup
 
 FINAL_VIEWS = $(addprefix $(BUILD_DIR)/final/cowslip_tr., odb def v gds)
 
-.PHONY: route eco final
+# route-repair is release 1.0's repair round on the routed database; eco is the lock change of release 1.1
+.PHONY: route route-repair final
 
 route: $(BUILD_DIR)/route/cowslip_tr.odb
-eco: $(BUILD_DIR)/eco/cowslip_tr.odb
+route-repair: $(BUILD_DIR)/eco/cowslip_tr.odb
 final: $(FINAL_VIEWS)
 
 $(BUILD_DIR)/route/inputs.sha256: $(PNR_ROUTE_INPUTS)

@@ -27,10 +27,14 @@ cases_current() {
 }
 
 
-# the bench and its mutants run beside the flow
+# the benches and mutants of both releases run beside the flow
 signoff run signoff/cowslip_tr.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci.function \
   > "$logs/function.log" 2>&1 &
 function_job=$!
+step eco_source make eco-source
+signoff run signoff/cowslip_tr_eco1.toml -j 3 --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci.eco_function > "$logs/eco_function.log" 2>&1 &
+eco_function_job=$!
 
 step cases cases_current
 step place make place THREADS="$threads"
@@ -50,6 +54,17 @@ else
   failed=$((failed + 1))
 fi
 grep -E "^(PASS|FAIL) |figures:|note: survivor" "$logs/function.log" || true
+
+echo "== eco_function"
+if wait "$eco_function_job" && grep -q "SIGNOFF PARTIAL" "$logs/eco_function.log"; then
+  echo "PASS eco_function"
+  passed=$((passed + 1))
+else
+  echo "FAIL eco_function"
+  tail -20 "$logs/eco_function.log"
+  failed=$((failed + 1))
+fi
+grep -E "^(PASS|FAIL) |figures:|note: survivor" "$logs/eco_function.log" || true
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
