@@ -59,14 +59,10 @@ proc driver_of {net} {
 # the global router takes the routed start as its reference, and reroutes only what changes after this
 global_route -start_incremental
 
-# cells and nets of the start
+# cells of the start
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] 1
-}
-set start_nets {}
-foreach net [$block getNets] {
-  dict set start_nets [$net getName] 1
 }
 
 # lock detector of release 1.0
@@ -203,7 +199,6 @@ foreach flavour {L R SL} {
     lappend fill_masters ${name}_ASAP7_75t_$flavour
   }
 }
-
 
 set cleared {}
 foreach target [lsort -unique [dict values $targets]] {
@@ -429,17 +424,9 @@ for {set k 0} {$k < 8} {incr k} {
 close $report
 
 # routing
-# every net with a new or lost pin loses its wires and is routed again
+# every net with a new or lost pin loses its wires and is routed again, and no other
 set touched {}
 foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach inst [list $nearest $lock_flop $acquired_flop] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

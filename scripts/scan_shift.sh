@@ -44,6 +44,13 @@ read_libs=$(for lib in $libs; do echo -n "read_liberty -ignore_miss_func $lib; "
 yosys -q -l "$out/models.log" -p "$read_libs write_verilog -noattr $out/cells.v" > /dev/null 2>&1 \
   || fail "cell models, see $out/models.log"
 
+# the tree builder sizes the clock gates, and every size and flavour has the function of the ICGx1 model
+gates="$out/clock_gates.sv"
+cp tests/scan/ICGx1_ASAP7_75t_L.sv "$gates"
+for master in $(grep -o '^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]* ' "$out/cowslip_tr.v" | sort -u | grep -v '^ *ICGx1_ASAP7_75t_L $'); do
+  sed "s/^module ICGx1_ASAP7_75t_L /module $master /" tests/scan/ICGx1_ASAP7_75t_L.sv >> "$gates"
+done
+
 # chain lengths
 lengths=$(awk '$1 ~ /^[0-7]$/ { printf "+length%s=%s ", $1, $3 }' "$chains")
 [ $(echo "$lengths" | wc -w) -eq 8 ] || fail "$chains does not list 8 chains"
@@ -52,7 +59,7 @@ lengths=$(awk '$1 ~ /^[0-7]$/ { printf "+length%s=%s ", $1, $3 }' "$chains")
 verilator --binary -j "$threads" --timing -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique --top-module cowslip_tr_scan_tb --Mdir "$out/obj" -o scan_shift \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  tests/scan/cowslip_tr_scan_tb.sv tests/scan/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv \
+  tests/scan/cowslip_tr_scan_tb.sv "$gates" tb/models/fakeregfile_128x64.sv \
   "$out/cells.v" "$out/cowslip_tr.v" > "$out/compile.log" 2>&1 \
   || { grep '%Error' "$out/compile.log" | head -20; fail "compilation, see $out/compile.log"; }
 

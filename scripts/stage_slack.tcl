@@ -56,7 +56,7 @@ set stages {
   C8     {^u_cordic\.g_stage\[8\]\.}
   C9     {^u_cordic\.(g_stage\[9\]\.|phase\[)}
   L1     {^u_loop_filter\.(proportional|step|phase_inside|l1_phase|l1_valid|u_l1_gate)}
-  L2     {^u_loop_filter\.(frequency|integrator|inside_count|outside_count|lock|last_phase|u_integrator_gate|u_lock_gate)}
+  L2     {^u_loop_filter\.(frequency|integrator|inside_count|outside_count|extension_count|lock|last_phase|u_integrator_gate|u_lock_gate)}
   N1     {^u_nco\.(phase\[|pending_|fn|u_n1_gate)}
   N2     {^u_nco\.(n2_|u_n2_gate)}
   B1     {^u_nco\.g_polarization\[[0-9]+\]\.(b1_|u_b1_gate)}
