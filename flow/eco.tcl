@@ -47,6 +47,8 @@ puts [format "eco start: setup %.1f ps, hold %.1f ps, %d slew, capacitance and f
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco: nothing to repair, the routed database is kept as it is"
   file copy -force $routed $reports/$design.odb
+  # the copy keeps the routed database's date, which make would read as older than this stage's inputs
+  file mtime $reports/$design.odb [clock seconds]
 } else {
   # cells and their nets before the round
   set before {}

@@ -36,10 +36,15 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/patch/inputs.sha256
 # the patched rtl through release 1.0's synthesis script
 eco-synth: $(ECO_BUILD)/synth/cowslip_tr.v
 
-$(ECO_BUILD)/synth/inputs.sha256: $(ECO_BUILD)/design.json flow/synth.tcl $(BUILD_DIR)/synth/settings $(SYNTH_LIBS)
+# the patched files come with the copy; their content, not the design file's paths, decides a new synthesis
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+$(ECO_RTL_FILES): $(ECO_BUILD)/design.json ;
+
+$(ECO_BUILD)/synth/inputs.sha256: $(ECO_BUILD)/design.json $(ECO_RTL_FILES) flow/synth.tcl $(BUILD_DIR)/synth/settings \
+  $(SYNTH_LIBS)
 
 $(ECO_BUILD)/synth/cowslip_tr.v: $(ECO_BUILD)/synth/inputs.sha256
-	SYNTH_DIR=$(@D) DETECTOR_LANES=$(DETECTOR_LANES) RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))" \
+	SYNTH_DIR=$(@D) DETECTOR_LANES=$(DETECTOR_LANES) RTL_FILES="$(ECO_RTL_FILES)" \
 	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 # the change on release 1.0's final database
