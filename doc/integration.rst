@@ -402,3 +402,51 @@ The models leave out the following.
   SPEF files are identical, and those of the views differ only in their date
   line). The FF views therefore carry the same wire delays as the SS views,
   with FF cells.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the rule that sets lock (*Lock detector* and *Lock
+qualification* in the specification). It is built by the scripted change
+``flow/eco1.tcl`` on release 1.0's final database, and ``make eco`` writes
+its database, GDS and views under ``build/cowslip_tr_eco1/``: ``final/``
+holds the database, DEF, netlist and GDS, and ``views/`` the GDS, LEF,
+Liberty for SS and FF, netlist, SPEF and the SDC of each mode, written by
+release 1.0's scripts. The figures below come from run eco-1 unless another
+source is named (*ECO 1* in the run records).
+
+Nothing that an integrator places or connects changes. Outline, pins, pin
+order, reserved M7 groups, supply pins and the orientation rules are those of
+release 1.0, and no start cell moved: sign-off's frozen comparison with
+release 1.0's final database keeps ports, pins, pin order, outline and
+placement. The LEF of release 1.1 is byte-identical to release 1.0's
+(``make check-eco-lef``), so a chip floorplan built on release 1.0's
+abstract takes release 1.1 unchanged. The ports' timing budgets stay; the
+timing views differ from release 1.0's only by the clock arrival that twelve
+more registers bring to the mean, and agree with the block's own timing as
+*Timing views* describes.
+
+The twelve flip-flops of the extension count are scan flip-flops spliced into
+chain 2, ahead of ``u_loop_filter.inside_count[3]_reg``, the nearest chain
+flip-flop on the same clock. Chain 2 grows from 671 to 683, which keeps an
+odd length, so its output stays inverted. The block then has 4,873 scan
+flip-flops, and loading a pattern takes 683 shift cycles. The other chains
+are those of release 1.0.
+
+=====  =================  ==================  ======  ======  ============
+chain  input              output              clock   length  ``scan_out``
+=====  =================  ==================  ======  ======  ============
+0      ``scan_in[0]``     ``scan_out[0]``     clk     670     true
+1      ``scan_in[1]``     ``scan_out[1]``     clk     670     true
+2      ``scan_in[2]``     ``scan_out[2]``     clk     683     inverted
+3      ``scan_in[3]``     ``scan_out[3]``     clk     670     true
+4      ``scan_in[4]``     ``scan_out[4]``     clk     671     inverted
+5      ``scan_in[5]``     ``scan_out[5]``     clk     670     true
+6      ``scan_in[6]``     ``scan_out[6]``     clk     671     inverted
+7      ``scan_in[7]``     ``scan_out[7]``     pclk    168     true
+=====  =================  ==================  ======  ======  ============
+
+Software sees lock about 4,096 blocks later than with release 1.0, and no
+lock-acquired event during pull-in that a lock-lost event then follows
+(*Cowslip-TR interface*, *Register map*). Registers, fields, resets and
+every other output are unchanged.

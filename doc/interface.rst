@@ -120,6 +120,15 @@ configuration sent again has been loaded (*Resets against transfers*).
 register. ``sts_lock`` follows the core's lock within four ``pclk`` cycles
 without any register access.
 
+Lock rises on the 4,351st consecutive valid phase inside LOCK_THRESHOLD and
+falls on the 15th consecutive phase outside it (*Lock detector* in the
+specification). Release 1.0 sets lock on the 255th phase inside and falls by
+the same rule. At the default configuration and up to 200 ppm, lock comes
+within 16,384 blocks of a core reset, and within 8,192 at the fast-lock
+settings that the bench uses (a window of 256, *Lock qualification*). A
+lock-acquired event therefore comes about 4,096 blocks later than in release
+1.0, and no earlier rise during pull-in precedes it in the loop study.
+
 Where requests meet
 -------------------
 
@@ -220,7 +229,7 @@ the update at ``L + 2``.
      - The comparisons that L1 registers at ``L + 1`` and later, so the
        first counter step with the new threshold is at ``L + 2`` or later.
      - The phase in L1 at the load edge was compared with the old threshold
-       and counts at ``L + 1`` with that result. The two counters and lock
+       and counts at ``L + 1`` with that result. The lock counters and lock
        keep their values, so counting goes on across the load.
 
 Resets against transfers

@@ -347,8 +347,8 @@ below LOCK_THRESHOLD was not taken, because it changes what the field means
 and a low one could never give lock.
 
 The run must be longer than any inside run that a later fall undoes. Over
-the loop study's eight signal timings and eight more, that run reached 1,241
-phases at +-200 ppm and 3,887 at offsets between 60 and 150 ppm, where slips
+the loop study's eight signal timings and eight more, that run reached 1,240
+phases at +-200 ppm and 3,879 at offsets between 60 and 150 ppm, where slips
 come further apart. Release 1.1 sets lock on the 4,351st phase, 255 on the
 inside count and 4,096 on the extension count, whose terminal count is all
 ones. That is 3.5 times the longest such run at +-200 ppm and 12% above it at
