@@ -168,7 +168,7 @@ lock change of release 1.1.
        elsewhere, every start cell is locked while the new cells are
        legalized, and goals bound moved, removed and added cells and
        rerouted nets.
-     - ``frozen`` and ``goals`` of ``cowslip_tr_eco1``
+     - ``frozen`` and ``goals`` of ``cowslip_tr_eco1``, run eco-1
    * - DR-20
      - An 11-bit inside count for a run of 2,048 gives bits 7:0 of 0x00 at the
        256th inside phase where release 1.0's cells hold 0xFF, so ``equiv``
@@ -179,7 +179,7 @@ lock change of release 1.1.
        count steps while it stands at 255 and clears with it, and its
        terminal count joins the set terms of lock and of the lock-acquired
        event.
-     - ``equiv`` and ``rtl`` of ``cowslip_tr_eco1``
+     - ``equiv`` and ``rtl`` of ``cowslip_tr_eco1``, run eco-1
    * - DR-21
      - Flops added on the routed database would be plain flops in no chain,
        and the scan shift test would still read release 1.0's stitched
@@ -188,7 +188,8 @@ lock change of release 1.1.
      - The twelve extension flops are scan flops spliced into the nearest
        ``clk`` chain. The change writes its own chain list, and the scan
        shift test runs on its final database.
-     - scan shift on the final database of ``cowslip_tr_eco1``
+     - scan shift on the final database of ``cowslip_tr_eco1`` (chain 2 of
+       683), shift-mode hold in sign-off, run eco-1
    * - DR-22
      - A set threshold derived from LOCK_THRESHOLD changes the field's
        meaning. At a threshold of 18,184 and a constant ``|e|`` of 18,183
@@ -197,7 +198,9 @@ lock change of release 1.1.
      - medium
      - The rule counts run length alone, so LOCK_THRESHOLD keeps its meaning
        and its load edge.
-     - bench case of the set rule's boundary
+     - bench ``lock_rule`` (case ``lock_run``: one phase short of the run,
+       the run, and the fall rule) and ``apb_map`` (a phase equal to the
+       threshold never locks)
    * - DR-23
      - The bench's lock waits assume 255 phases, the constant-phase case no
        longer reaches lock, and cases regenerated from the patched model
@@ -206,4 +209,6 @@ lock change of release 1.1.
      - Waits come from the run of 4,351 phases, the lock time at the bench's
        fast-lock settings is bounded, and release 1.0's committed cases are
        played on release 1.1 with only the lock outputs masked.
-     - bench replay run on RTL and gate netlists, mutants of release 1.1
+     - bench ``release`` on the RTL and both gate netlists, ``lock_rule``
+       (fails on release 1.0's RTL), mutants of ``cowslip_tr_eco1``, run
+       eco-1

@@ -17,6 +17,7 @@ clean-1   b5ab1da  SIGNOFF PASS     +22.5     0         +10.3 FF   0         0  
 trial     6dba499  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
 clean-2   7955c85  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
 release   fddaec5  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+eco-1     f3da659  FAIL: record     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
 ========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -28,3 +29,7 @@ routed figures are sign-off's own, with extracted parasitics. clean-1 repeats
 route-2 by ``make signoff`` in a fresh clone, and clean-2 builds the split
 clock trunk the same way (*Closure*). The release run judges clean-2's build
 (*Release 1.0*). Sign-off's figures of clean-2 are in ``signoff.csv``.
+eco-1 rebuilt release 1.0 from an empty build folder, equal to clean-2 in
+every recorded figure, and built release 1.1 on it; its row gives release
+1.1, which failed only sign-off's record before its figures were written, and
+one own check by 0.13 ps (*ECO 1*).

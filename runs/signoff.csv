@@ -15,3 +15,19 @@ cowslip_tr,setup_slack_ns,0.033044
 cowslip_tr,synth_cells,62376
 cowslip_tr,timed_endpoints,20342
 cowslip_tr,wire_length_um,214438
+cowslip_tr_eco1,bench_io_latency_cycles,7
+cowslip_tr_eco1,bench_loop_latency_cycles,20
+cowslip_tr_eco1,bench_samples_per_cycle,3.9992
+cowslip_tr_eco1,cell_area_um2,8463.24
+cowslip_tr_eco1,core_area_um2,17253.4
+cowslip_tr_eco1,die_area_um2,18065.2
+cowslip_tr_eco1,excepted_endpoints,2296
+cowslip_tr_eco1,exceptions,20
+cowslip_tr_eco1,hold_slack_ns,0.007938
+cowslip_tr_eco1,max_delays_ns,5.94118
+cowslip_tr_eco1,period_ns,0.941176
+cowslip_tr_eco1,power_mw,71.3635
+cowslip_tr_eco1,setup_slack_ns,0.033219
+cowslip_tr_eco1,synth_cells,62420
+cowslip_tr_eco1,timed_endpoints,20390
+cowslip_tr_eco1,wire_length_um,214904

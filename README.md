@@ -11,13 +11,44 @@ SystemVerilog with the project's own Yosys and OpenROAD scripts.
 
 ![routed block](runs/routed.png)
 
+Release 1.1 changes only the rule that sets lock: lock now rises on the
+4,351st consecutive phase inside the threshold instead of the 255th, so that
+it no longer rises and falls during pull-in (*Lock qualification* in the
+specification). The change is a scripted ECO (`flow/eco1.tcl`) on release
+1.0's final database, with the RTL, model and bench changes as a patch under
+`eco/`, and release 1.0 still builds and passes as it was. The ECO's build
+(run eco-1) gave SIGNOFF PASS in every check but the record, which needs the
+figures that this release commits, and every own check but one: the timing
+views at SS miss their 10 ps agreement with the block by 0.13 ps on the
+`in_*` hold (*Known limitations*). The release run is recorded in
+`runs/eco1.rst`.
+
+| release 1.1 target | required | measured (eco-1) | source |
+|---|---|---|---|
+| cells moved, removed, resized | 0 | 0, 0, 0 | sign-off, frozen |
+| ports, pins, pin order, outline, placement of release 1.0 | kept | 0 changes each | sign-off, frozen |
+| cells added | <= 90 | 75 (12 scan flops, 63 gates) | sign-off, frozen |
+| nets rerouted | <= 150 | 106 | sign-off, frozen |
+| LEF | equal to release 1.0's | byte-identical | own check |
+| early lock rises, default configuration, +-200 ppm | 0 | 0 of 32 runs (release 1.0: 30) | model, *Lock qualification* |
+| longest lock time, -200 / 0 / +200 ppm | <= 16,384 blocks | 11,728 / 5,413 / 12,773 | model, *Lock qualification* |
+| input to output and loop latency | 7 and 20 cycles | 7 and 20, RTL and gate level | bench `workload` |
+| setup slack, func, SS / TT / FF | >= 0 | +33.2 / +289.9 / +332.0 ps | sign-off |
+| hold slack, func, SS / TT / FF | >= 0 | +28.4 / +16.3 / +7.9 ps | sign-off |
+| setup / hold slack, shift, SS / FF | >= 0 | +498.6 / +7.9 ps | sign-off |
+| scan chains | every register in a chain | 4,873 scan flops, chain 2 now 683 | own check, scan shift |
+| equivalence with the patched RTL | pass | pass (1,136 of 15,961 points on random cycles) | sign-off |
+| coverage, mutants | 90%; 85% and 70% | 100%, 100%; 100%, 100% | sign-off |
+
 Release 1.0 is signed off. One `make signoff THREADS=8` in a fresh clone of
 commit `7955c85` (run clean-2) built every stage and gave SIGNOFF PASS in
 modes `func` and `shift` at SS, TT and FF, and every own check passed on its
 final database. The release run (`signoff run signoff/cowslip_tr.toml
 --release`, commit `fddaec5`, which adds only records) gave SIGNOFF PASS on
 the same build with nothing open. The RTL is frozen at commit `d9bbb3a`.
-Every measured figure below comes from clean-2 and its release run.
+Every measured figure below comes from clean-2 and its release run, and the
+rebuild of release 1.0 in run eco-1 equals clean-2 in all 16 recorded
+figures.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -64,15 +95,30 @@ planned size and the ceiling. The run table and the records are in `runs/`
 | scan chains, clock tree, routing, ECO, GDS | `build/cowslip_tr/{stitch,cts,route,eco,final}/` | `make final` |
 | GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC | `build/cowslip_tr/views/` | `make views` |
 | sign-off and own checks | `build/signoff/`, `build/checks/` | `make signoff` |
+| release 1.1: RTL, model, bench and case changes as a patch | `eco/lock_qualification.patch` | |
+| release 1.1: patched sources with their cases, synthesized netlist | `build/cowslip_tr_eco1/{source,synth}/` | `make eco-source`, `make eco-synth` |
+| release 1.1: ECO database, DEF, netlist, GDS, chain list | `build/cowslip_tr_eco1/{eco,final}/` | `make eco` |
+| release 1.1: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC | `build/cowslip_tr_eco1/views/` | `make eco` |
 | specification, interface, integration notes, design review | `doc/` | |
 | run records | `runs/` | |
 
 ## Known limitations
 
-- With two detector lanes the estimator's noise depends on which lane sits on
-  the symbol centre, so the lock threshold is a quarter turn and lock can rise
-  and fall a few times during pull-in at +-200 ppm, each time with an
-  interrupt event (*Loop design* in the specification).
+- Release 1.0 only: with two detector lanes the estimator's noise depends on
+  which lane sits on the symbol centre, so the lock threshold is a quarter
+  turn and lock can rise and fall a few times during pull-in at +-200 ppm,
+  each time with an interrupt event (*Loop design* in the specification).
+  Release 1.1 fixes this with a run of 4,351 phases, at the cost of about
+  4,096 more blocks to lock (*Lock qualification*).
+- Release 1.1's timing views at SS miss the own check's 10 ps agreement on
+  the `in_*` hold by 0.13 ps (10.13 ps beyond the derate's share, release
+  1.0: 9.23). The views equal release 1.0's there; the block's own figure
+  moved because the constraints time the inputs from the register nearest
+  the mean clock arrival, and the twelve new registers made the choice fall
+  on another register (`runs/eco1.rst`). The miss stays open.
+- Release 1.1's layout shows 21 more DRC markers than release 1.0, near the
+  new cells, all in rules that sign-off does not judge because stock blocks
+  break them too.
 - The testbench places configuration loads in mid-traffic with ideal clocks,
   where a load always takes the fourth `clk` edge after the request leaves.
   The fifth edge that the synchronizer can give in silicon is not simulated.
@@ -104,16 +150,21 @@ command, which the project requires and does not contain.
 | `make ci` | the test command: bench and mutants, the flow through placement, the placed-design check, the early sign-off and the floorplan check |
 | `make place` | synthesis, scan flop swap, floorplan, power grid and placement |
 | `make bench` | the testbench through `signoff` |
-| `make final` | every stage to the routed database, its netlist and GDS |
+| `make final` | every stage to the routed database, its netlist and GDS (`make route-repair` is release 1.0's repair round) |
 | `make views` | GDS, LEF, Liberty for SS and FF, netlist, SPEF and SDC, and the LEF check of the reserved M7 groups |
-| `make signoff` | everything from a clean checkout, the `signoff` command, the own checks on the final database and the views check |
+| `make signoff` | both releases from a clean checkout, the `signoff` command on each, and the own checks on each final database and its views |
+| `make eco` | release 1.1: the patched copy, its synthesis, the change on release 1.0's final database, and its views |
+| `make eco-bench` | release 1.1's bench through `signoff` |
+| `make eco-checks` | the own checks on release 1.1's final database and views, and the comparison of its LEF with release 1.0's |
 | `make checks` | the project's own checks (four-state reset run, SLVT share, broadcast fanout, stage slack, clock tree, clock slew, scan shift) |
 | `make check-views` | the LEF and Liberty views under a one-instance wrapper against the block's own timing |
 
 `.ci/run` installs what the checks need and calls `make ci`, which took 9
 minutes in a fresh clone. Stages are redone when the content of their inputs
 changes. `THREADS` (default 8) pins the thread count. A release is
-`make signoff` followed by `signoff run signoff/cowslip_tr.toml --release`.
+`make signoff` followed by `signoff run signoff/cowslip_tr.toml --release`
+and `signoff run signoff/cowslip_tr_eco1.toml --release`. CI runs release
+1.1's bench, coverage and mutants beside release 1.0's.
 
 ## Documents
 
