@@ -8,7 +8,7 @@ ECO_VIEWS = $(addprefix $(ECO_BUILD)/views/cowslip_tr, .gds .lef .v _ss.lib _ff.
 
 .PHONY: eco eco-source eco-synth eco-bench eco-checks check-eco-lef
 
-eco: $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/cowslip_tr.v $(ECO_FINAL_ODB) $(ECO_VIEWS)
+eco: $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/cowslip_tr.v $(ECO_FINAL_ODB) $(ECO_VIEWS) $(ECO_BUILD)/final/eco1.png
 
 $(ECO_BUILD)/%/inputs.sha256: pnr-force
 	@mkdir -p $(@D)
@@ -55,6 +55,12 @@ $(ECO_BUILD)/eco/inputs.sha256: $(ECO_INPUTS)
 
 $(ECO_BUILD)/eco/cowslip_tr.odb: $(ECO_BUILD)/eco/inputs.sha256
 	ECO_START=$(BUILD_DIR)/final/cowslip_tr.odb $(ECO_RUN) flow/eco1.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+
+# picture of the changed region, from the final database (save_image needs the gui, which renders off screen)
+$(ECO_BUILD)/final/eco1.png: $(ECO_FINAL_ODB) flow/eco1_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$< IMAGE_PNG=$@ $(OPENROAD) -no_init -no_splash -gui -exit flow/eco1_image.tcl \
+	  > $(@D)/image.log 2>&1
+	test -s $@
 
 # database, def, netlist and gds, then the views, from release 1.0's scripts
 $(ECO_BUILD)/final/inputs.sha256: $(ECO_BUILD)/eco/cowslip_tr.odb flow/final.tcl flow/pnr_setup.tcl flow/stream_gds.py \

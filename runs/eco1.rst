@@ -72,6 +72,13 @@ violations. No buffer or resize was needed: the stage's own timing with the
 route parasitics was setup +33.22 ps and hold +7.94 ps, and the new paths'
 worst setup slack at SS is +205.1 ps.
 
+.. figure:: eco1.png
+
+   The changed region of release 1.1 (x 98 to 128 um, y 46 to 92 um, north
+   up), drawn by ``flow/eco1_image.tcl`` from run eco-1's final database: the
+   75 new cells in green, release 1.0's lock counter and lock registers in
+   yellow, and the 48 fill cells that the change put in, in cyan.
+
 The twelve flip-flops join chain 2 ahead of
 ``u_loop_filter.inside_count[3]_reg``, 6.1 um from them, which brings chain
 2 from 671 to 683 (*Cowslip-TR integration notes*, *Release 1.1*).
@@ -162,7 +169,7 @@ hold on ``in_*`` reads 0.81 ps lower (54.24 against 55.05 ps) and its setup
 0.88 ps lower. The constraints time the sample inputs from the register whose
 clock arrival lies nearest the mean (``-reference_pin``), and the twelve new
 registers move the mean by 0.04 ps, enough to choose another reference
-register. A session at SS on each build's netlist, parasitics and
+register. An OpenSTA run at SS on each build's netlist, parasitics and
 constraints printed the chosen pin and its early and late arrivals:
 ``g_lane[2].u_farrow_x.g_part[0].f2_k0[2]_reg/CLK`` (175.10 and 207.18 ps)
 for release 1.0, and ``g_lane[3].u_farrow_x.g_part[0].f2_k1[0]_reg/CLK``
