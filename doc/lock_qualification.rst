@@ -48,7 +48,10 @@ Every run of release 1.1 ends in lock with no early rise and no fall after
 the last rise, on the chosen and the confirming timings. The longest lock
 time at the default configuration is 11,728 blocks at -200 ppm, 5,413 at
 0 ppm and 12,773 at +200 ppm, within 16,384 at each offset; at the fast-lock
-settings it is 6,757 blocks. Release 1.0's rule gives 9 and 5 early rises on
+settings it is 6,757 blocks. On the bench's own source, a table of 1,024
+symbols, ``python3 model/make_cases.py --lock-times`` gives at most 7,349
+blocks at the fast-lock settings (+150 ppm, eight timings at each of ten
+offsets), and the cases stop with an error after 8,468 blocks. Release 1.0's rule gives 9 and 5 early rises on
 the chosen timings at -200 and +200 ppm, as the loop study counts, and up to
 19 over sixteen runs at the intermediate offsets. The longest lost run,
 3,879 phases at -90 ppm, stays below the 4,351 phases of release 1.1's run.
