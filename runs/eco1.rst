@@ -197,6 +197,40 @@ from 1.27 us on). The model's replay of release 1.0's rule on ``pull_in``
 gives two rises and two falls by cycle 2,609, before the single rise of
 release 1.1 at cycle 7,531.
 
+Clean checkout and release run
+------------------------------
+
+Run clean-3 was ``make signoff THREADS=8`` in a fresh clone of commit
+``65a3184`` with an empty build folder. In 109 minutes it built release 1.0,
+then release 1.1 on it, and ran both sign-offs and both sets of own checks.
+Release 1.0 gave SIGNOFF PASS (30 passed) with every own check passing, and
+release 1.1 gave SIGNOFF PASS (31 passed, the record within 2% of eco-1's
+figures) with every own check passing but the timing views at SS, which
+missed by the same 0.13 ps as in eco-1, so the make target ended with an
+error. The final DEF and netlist of both releases, and release 1.1's LEF,
+are byte-identical to eco-1's.
+
+The checkout was then brought to commit ``601f04f``, which changes only the
+cases' notes inside the patch and documents; ``make final views eco`` redid
+only the patched copy. The release runs on that checkout and build were::
+
+  signoff run signoff/cowslip_tr_eco1.toml -j 8 --release --out build/signoff/release_eco1
+  PASS  record       18 of 18 items passed, 0 s
+  figures: bench_samples_per_cycle=3.9992 bench_io_latency_cycles=7 bench_loop_latency_cycles=20
+    synth_cells=62420 die_area_um2=18065 core_area_um2=17253 cell_area_um2=8463.2
+    wire_length_um=2.149e+05 power_mw=71.364 period_ns=0.94118 setup_slack_ns=0.033219
+    hold_slack_ns=0.007938 timed_endpoints=20390 exceptions=20 excepted_endpoints=2296
+    max_delays_ns=5.9412
+  SIGNOFF PASS cowslip_tr_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+  signoff run signoff/cowslip_tr.toml -j 6 --release --out build/signoff/release_10
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS cowslip_tr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``signoff/pending`` is empty, so nothing is open at sign-off. Release 1.1 is
+signed off; the one own check that it misses, the timing views at SS by
+0.13 ps, is listed above and in the README.
+
 Not checked
 -----------
 
@@ -208,4 +242,5 @@ Not checked
   the bench shows the lock rule's boundaries and the pull-in case, not the
   lock time at every offset.
 * The final DEF and netlist of release 1.0 were compared with clean-2 by
-  their recorded figures only, since clean-2's files are gone.
+  their recorded figures only, since clean-2's files are gone; eco-1 and
+  clean-3 agree byte for byte.

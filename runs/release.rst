@@ -41,3 +41,6 @@ mutants, all and control           100%, 100%
 
 The DRC deck ran on 40 of the die's 200 windows, and power and IR drop are
 estimates on the SRAM's typical-only view, as in *Closure*.
+
+Release 1.1, the lock change built on this release's final database, is
+recorded in *ECO 1* (runs clean-3 and rel-1.1).

@@ -18,6 +18,8 @@ trial     6dba499  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0  
 clean-2   7955c85  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
 release   fddaec5  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
 eco-1     f3da659  FAIL: record     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
+clean-3   65a3184  SIGNOFF PASS     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
+rel-1.1   601f04f  SIGNOFF PASS     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
 ========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -32,4 +34,6 @@ clock trunk the same way (*Closure*). The release run judges clean-2's build
 eco-1 rebuilt release 1.0 from an empty build folder, equal to clean-2 in
 every recorded figure, and built release 1.1 on it; its row gives release
 1.1, which failed only sign-off's record before its figures were written, and
-one own check by 0.13 ps (*ECO 1*).
+one own check by 0.13 ps (*ECO 1*). clean-3 built and signed off both
+releases by ``make signoff`` in a fresh clone, byte-identical to eco-1, and
+rel-1.1 is the release run of release 1.1 on that build.

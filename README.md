@@ -16,12 +16,16 @@ Release 1.1 changes only the rule that sets lock: lock now rises on the
 it no longer rises and falls during pull-in (*Lock qualification* in the
 specification). The change is a scripted ECO (`flow/eco1.tcl`) on release
 1.0's final database, with the RTL, model and bench changes as a patch under
-`eco/`, and release 1.0 still builds and passes as it was. The ECO's build
-(run eco-1) gave SIGNOFF PASS in every check but the record, which needs the
-figures that this release commits, and every own check but one: the timing
-views at SS miss their 10 ps agreement with the block by 0.13 ps on the
-`in_*` hold (*Known limitations*). The release run is recorded in
-`runs/eco1.rst`.
+`eco/`, and release 1.0 still builds and passes as it was. Release 1.1 is
+signed off: one `make signoff THREADS=8` in a fresh clone of commit
+`65a3184` (run clean-3, 109 minutes) built both releases and gave SIGNOFF
+PASS for each, and the release run (`signoff run
+signoff/cowslip_tr_eco1.toml --release`, commit `601f04f`, which changes only
+notes and documents) gave SIGNOFF PASS with nothing open. Every own check
+passed on both final databases but one: release 1.1's timing views at SS miss
+their 10 ps agreement with the block by 0.13 ps on the `in_*` hold (*Known
+limitations*). The figures below come from run eco-1, to which clean-3 is
+byte-identical (`runs/eco1.rst`).
 
 | release 1.1 target | required | measured (eco-1) | source |
 |---|---|---|---|
