@@ -163,7 +163,7 @@ command, which the project requires and does not contain.
 | `make checks` | the project's own checks (four-state reset run, SLVT share, broadcast fanout, stage slack, clock tree, clock slew, scan shift) |
 | `make check-views` | the LEF and Liberty views under a one-instance wrapper against the block's own timing |
 
-`.ci/run` installs what the checks need and calls `make ci`, which took 13
+`.ci/run` installs what the checks need and calls `make ci`, which took 14
 minutes in a fresh clone. Stages are redone when the content of their inputs
 changes. `THREADS` (default 8) pins the thread count. A release is
 `make signoff` followed by `signoff run signoff/cowslip_tr.toml --release`
