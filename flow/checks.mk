@@ -5,7 +5,7 @@ CHECK_DIR ?= build/checks
 CHECK_THREADS ?= 4
 
 # the checks read what the flow has built and never rebuild it, so a missing database fails the check
-CHECK_RUN = THREADS=$(CHECK_THREADS) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
+CHECK_RUN = THREADS=$(CHECK_THREADS) FUNC_SDC=$(FUNC_SDC) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
   $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 .PHONY: checks check-fourstate check-slvt check-fanout check-stage-slack check-clock-tree check-clock-slew
@@ -56,7 +56,7 @@ check-clock-slew:
 	  for corner in $(CLOCK_SLEW_CORNERS); do \
 	    spef=$(CHECK_VIEWS)/cowslip_tr_$$(echo $$corner | sed 's/TT/SS/' | tr A-Z a-z).spef; \
 	    log=$(CHECK_DIR)/clock_slew_$${mode}_$$corner.log; \
-	    CHECK_MODE=$$mode CHECK_CORNER=$$corner THREADS=$(CHECK_THREADS) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$$spef \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner THREADS=$(CHECK_THREADS) FUNC_SDC=$(FUNC_SDC) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$$spef \
 	      $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_clock_slew.tcl > $$log 2>&1; \
 	    grep -v '^\[INFO\|^\[WARNING' $$log | grep -v '^mode '; \
 	    grep -q "^CLOCK SLEW $$mode $$corner PASS" $$log || status=1; \

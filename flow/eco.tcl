@@ -23,7 +23,9 @@ set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/${design}_func.sdc"}]
 read_sdc $sdc
 set_routing
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* BUF*_SL HB*_SL INV*_SL}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* BUF*_SL HB*_SL INV*_SL}
+set_dont_use $flow_dont_use
+source [file dirname [info script]]/vt_plan.tcl
 
 # parasitics
 # the route stage's own extraction, so that a rebuild reads the same parasitics as a clean build
@@ -65,9 +67,10 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 
   remove_fillers
   global_route -start_incremental
+  vt_plan_lvt_only
   repair_design
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 10
+  vt_plan_repair_setup -setup_margin 5
+  vt_plan_repair_hold -hold_margin 10
 
   # only new and resized cells move in legalization
   set unchanged {}
@@ -117,7 +120,8 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     }
   }
   puts "eco: [dict size $touched] nets rerouted"
-  global_route -end_incremental -congestion_report_file $reports/overflow.rpt
+  tee -file $reports/incremental.rpt -quiet \
+    {global_route -end_incremental -verbose -congestion_report_file $reports/overflow.rpt}
 
   # fill goes in ahead of the router, because decap placed over routed wires can break their spacing
   set fill_masters {}

@@ -3,9 +3,11 @@ PNR_CELL_LEFS = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L
   $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef
 PNR_CELL_GDS = $(foreach flavour,L R SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-PNR_ROUTE_INPUTS = $(BUILD_DIR)/cts/cowslip_tr.odb flow/route.tcl flow/pnr_setup.tcl $(FUNC_SDC) \
+# the stage that routing starts from, which the script reads from ROUTE_FROM (the 1.2 GHz grade passes it)
+ROUTE_FROM ?= cts
+PNR_ROUTE_INPUTS = $(BUILD_DIR)/$(ROUTE_FROM)/cowslip_tr.odb flow/route.tcl flow/vt_plan.tcl flow/pnr_setup.tcl $(FUNC_SDC) \
   $(PNR_PLATFORM)/setRC.tcl $(PNR_LIBS) $(PNR_FAST_LIBS)
-PNR_ECO_INPUTS = $(BUILD_DIR)/route/cowslip_tr.odb flow/eco.tcl flow/pnr_setup.tcl $(FUNC_SDC) \
+PNR_ECO_INPUTS = $(BUILD_DIR)/route/cowslip_tr.odb flow/eco.tcl flow/vt_plan.tcl flow/pnr_setup.tcl $(FUNC_SDC) \
   $(PNR_PLATFORM)/setRC.tcl $(PNR_LIBS) $(PNR_FAST_LIBS)
 PNR_FINAL_INPUTS = $(BUILD_DIR)/eco/cowslip_tr.odb flow/final.tcl flow/pnr_setup.tcl flow/stream_gds.py \
   $(PNR_PLATFORM)/KLayout/asap7.lyt $(PNR_CELL_LEFS) $(PNR_CELL_GDS)

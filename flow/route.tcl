@@ -1,8 +1,30 @@
 source [file dirname [info script]]/pnr_setup.tcl
 
-read_db $build_dir/cts/$design.odb
+# the release routes its tree's database; a layout with repair stages of its own after the tree names the
+# stage to start from (the 1.2 GHz grade starts from its repaired global route)
+set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "cts"}]
+read_db $build_dir/$route_from/$design.odb
 set block [ord::get_db_block]
 set reports [stage_dir route]
+
+# Chain stitching after placement can leave a placement buffer on an old scan-input net with no load. Such a
+# buffer is removed with its net, whose guides from earlier stages the router would otherwise read.
+set unloaded {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    lappend unloaded $inst
+  }
+}
+foreach inst $unloaded {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "route: [llength $unloaded] buffers without a load removed"
 
 # slow and fast corners
 # the 2025 copy of the fast SIMPLE library is left out, as sign-off reads the 2021 one
@@ -21,7 +43,9 @@ set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/${design}_func.sdc"}]
 read_sdc $sdc
 set_routing
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* BUF*_SL HB*_SL INV*_SL}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* BUF*_SL HB*_SL INV*_SL}
+set_dont_use $flow_dont_use
+source [file dirname [info script]]/vt_plan.tcl
 
 # m2 and m3 carry the pin access and two thirds of the demand, so they give up more of their tracks than the
 # nearly empty upper layers and the longer wires move up
@@ -34,19 +58,22 @@ set_global_routing_layer_adjustment M5-M7 0.1
 tee -file $reports/congestion.rpt -quiet {global_route -congestion_report_file $reports/overflow.rpt -verbose}
 estimate_parasitics -global_routing
 
-# repair on global route wires
+# repair on global route wires; each incremental route prints its congestion table into a report of its own
+vt_plan_lvt_only
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/overflow_repair.rpt
+tee -file $reports/incremental_repair.rpt -quiet \
+  {global_route -end_incremental -verbose -congestion_report_file $reports/overflow_repair.rpt}
 
 # a 10 ps hold margin here left -2.5 ps after extraction
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15
+vt_plan_repair_setup -setup_margin 5 -repair_tns 100
+vt_plan_repair_hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/overflow_timing.rpt
+tee -file $reports/incremental_timing.rpt -quiet \
+  {global_route -end_incremental -verbose -congestion_report_file $reports/overflow_timing.rpt}
 tee -file $reports/placement.rpt -quiet {check_placement -verbose}
 
 # antennas

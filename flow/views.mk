@@ -1,9 +1,9 @@
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_THREADS ?= 4
-VIEWS_RUN = BUILD_DIR=$(BUILD_DIR) THREADS=$(VIEWS_THREADS) $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS_RUN = BUILD_DIR=$(BUILD_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(VIEWS_THREADS) $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
 VIEWS_INPUTS = $(BUILD_DIR)/final/cowslip_tr.odb flow/views.tcl flow/pnr_setup.tcl \
-  constraints/cowslip_tr_func.sdc constraints/cowslip_tr_shift.sdc \
+  $(FUNC_SDC) constraints/cowslip_tr_shift.sdc \
   $(PNR_LIBS) $(PNR_FAST_LIBS) $(PNR_PLATFORM)/rcx_patterns.rules
 
 VIEWS = $(addprefix $(VIEWS_DIR)/cowslip_tr, .gds .lef .v _ss.lib _ff.lib _ss_early.lib _ff_early.lib _ss.spef _ff.spef \

@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set views [stage_dir views]
 set view $::env(VIEW)
+# FUNC_SDC names the functional constraints of a layout at another clock (the 1.2 GHz grade)
+set mode_sdc [dict create func [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/${design}_func.sdc"}] \
+  shift constraints/${design}_shift.sdc]
 
 proc microns {value} {
   return [format %.3f [ord::dbu_to_microns $value]]
@@ -118,7 +121,7 @@ switch $view {
 
     # write_timing_model counts the driving cell of the clock port into every arc, and the port load into every
     # output arc a second time, so the model is written from the functional constraints without either
-    set source [open constraints/${design}_func.sdc]
+    set source [open [dict get $mode_sdc func]]
     set text [read $source]
     close $source
     regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
@@ -203,7 +206,7 @@ switch $view {
     read_slow_libraries
     read_spef $views/${design}_ss.spef
     set ::clock_tree_built 1
-    read_sdc constraints/${design}_$view.sdc
+    read_sdc [dict get $mode_sdc $view]
     write_sdc -no_timestamp $views/${design}_$view.sdc
   }
 

@@ -5,7 +5,8 @@ set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
-set sdc constraints/${design}_$mode.sdc
+# FUNC_SDC names the functional constraints of a layout at another clock (the 1.2 GHz grade)
+set sdc [expr {$mode eq "func" && [info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/${design}_$mode.sdc"}]
 set title "CLOCK SLEW $mode $corner"
 
 foreach file [list $database $sdc {*}$spef] {

@@ -80,7 +80,7 @@ if {$side eq "block"} {
   file delete -force $block_table
   set netlist $views/$design.v
   set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$views/${design}_[string tolower $corner].spef"}]
-  set sdc constraints/${design}_func.sdc
+  set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/${design}_func.sdc"}]
   set lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/fakeregfile_128x64.lef]
   foreach flavour {L R SL} {
     lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef

@@ -83,3 +83,11 @@ reason = "registers sit at word addresses, no field is wider than 16 bits, and a
 [[retimed]]
 registers = ["u_cordic.g_stage[1].g_rotate.z_reg[6]", "u_cordic.g_stage[2].g_rotate.z_reg[0]", "u_cordic.g_stage[3].g_rotate.z_reg[0]", "u_cordic.g_stage[4].g_rotate.z_reg[0]", "u_cordic.g_stage[5].g_rotate.z_reg[0]", "u_cordic.g_stage[6].g_rotate.z_reg[0]", "u_cordic.g_stage[7].g_rotate.z_reg[0]", "u_cordic.g_stage[8].g_rotate.z_reg[0]"]
 reason = "every sum of the first angle-table entries leaves these angle bits constant, so synthesis replaces the registers by constants; they hold those values from their first load on"
+
+# own check of the footprint, seen to fail on a planted fault
+[[fault]]
+name = "moved_grade_pin"
+build = "tclsh tests/faults/moved_eco_pin.tcl build/cowslip_tr_1200/views/cowslip_tr.lef"
+needs = ["build/cowslip_tr_1200/views/cowslip_tr.lef", "build/cowslip_tr/views/cowslip_tr.lef"]
+command = "make check-grade-lef"
+says = "GRADE LEF FAIL"

@@ -1,6 +1,6 @@
-# deliberate test damage: the first pin shape of the ECO's abstract is one track pitch to the east, as if a
-# pin had moved in the change
-set path build/cowslip_tr_eco1/views/cowslip_tr.lef
+# deliberate test damage: the first pin shape of an abstract that must equal release 1.0's (the ECO's by default,
+# or the one named) is one track pitch to the east, as if a pin had moved
+set path [expr {$argc > 0 ? [lindex $argv 0] : "build/cowslip_tr_eco1/views/cowslip_tr.lef"}]
 set source [open $path]
 set text [read $source]
 close $source
