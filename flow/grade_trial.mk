@@ -94,7 +94,7 @@ grade-early: grade-synth $(GRADE_BUILD)/design.json
 grade: $(GRADE_OUTLINE) $(ECO_BUILD)/synth/cowslip_tr.v $(GRADE_BUILD)/design.json
 	$(GRADE_MAKE) grade-stages
 
-grade-stages: grade-trial-stages $(FINAL_VIEWS) views $(BUILD_DIR)/final/cowslip_tr.png \
+grade-stages: grade-trial-stages $(FINAL_VIEWS) views $(BUILD_DIR)/final/cowslip_tr.png $(BUILD_DIR)/final/hold_buffers.rpt \
   $(foreach stage,route final,$(BUILD_DIR)/$(stage)/grade_stages.rpt $(BUILD_DIR)/$(stage)/grade_slvt.rpt) \
   $(BUILD_DIR)/route/grade_stages_global.rpt
 
@@ -135,3 +135,10 @@ check-grade-lef:
 	  diff build/cowslip_tr/views/cowslip_tr.lef $(GRADE_LEF) | head -40; \
 	  echo "GRADE LEF FAIL: $(GRADE_LEF) differs from release 1.0's"; exit 1; \
 	fi
+
+# hold buffers of the final database by unit, on scan and functional paths, at FF on the views' extraction
+$(BUILD_DIR)/final/hold_buffers.rpt: $(BUILD_DIR)/final/cowslip_tr.odb $(BUILD_DIR)/views/cowslip_tr_ss.spef \
+  scripts/hold_buffers.tcl $(GRADE_SDC)
+	@CHECK_ODB=$< CHECK_SPEF=$(BUILD_DIR)/views/cowslip_tr_ss.spef FUNC_SDC=$(GRADE_SDC) $(GRADE_CHECK) \
+	  scripts/hold_buffers.tcl 2>&1 | grep -v '^\[INFO\|^\[WARNING' > $@.log
+	@grep -q '^HOLD BUFFERS DONE' $@.log && mv $@.log $@
