@@ -260,7 +260,14 @@ link_design ${design}_wrapper
 
 # clocks
 # The chip tree ends at the macro's clock pins, and the model carries the insertion delay behind them.
-create_clock -name clk -period 941.176 [get_ports clk]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/${design}_func.sdc"}]
+set source [open $func_sdc]
+set func_text [read $source]
+close $source
+if {![regexp -line {^create_clock -name clk -period ([0-9.]+) } $func_text -> clk_period]} {
+  fail "$func_sdc has no clk period"
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
