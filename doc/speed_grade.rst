@@ -74,3 +74,18 @@ repair on global-route parasitics every stage is within 3 ps of its target
 (worst -2.9 ps in C5), hold at FF is +14.8 ps and 3.72% of the cells are SLVT
 (runs g-trial-1 and g-trial-2 of the run record *Speed grade trials*). No
 stage is restructured, and the grade keeps release 1.1's RTL.
+
+Closure
+-------
+
+``make grade`` continues from the trial's repaired global route through the
+release's route, routed-repair and final scripts, which read the stage to
+start from (``ROUTE_FROM``) and the plan above (``REPAIR_VT_PLAN``), and then
+writes the views. The route stage removes the placement buffers that chain
+stitching left without a load, repairs once more on global-route wires and
+routes. The routed layout meets setup at every stage with +19.5 ps at SS and
+hold with +6.7 ps at FF, so the routed repair stage changes nothing. The
+final database has 3.78% SLVT cells and 1,791 LVT hold buffers (run
+g-route-2, *Speed grade closure*). ``make signoff`` builds and signs off the
+grade after both releases, and ``make grade-checks`` runs the own checks on
+its final database and views.
