@@ -185,26 +185,42 @@ Sign-off
 
 Run g-sign-1 (``signoff run signoff/cowslip_tr_1200.toml -j 6`` on
 g-route-2's build) passed 30 checks and failed only ``record``, since
-``runs/signoff.csv`` had no row for the grade yet. Run g-sign-2 repeated it
-with ``--record``. Sign-off's figures:
+``runs/signoff.csv`` had no row for the grade yet::
 
-=====================  ===============  ===================================
-figure                 g-sign-1         note
-=====================  ===============  ===================================
-setup slack            +19.5 ps         every mode and corner
-hold slack             +6.7 ps          FF
-power, workload        80.4 mW          estimate, typical-only SRAM view
-cell area              8,947.5 um2      sign-off's count
-wire length            220,150 um
-timed endpoints        20,390
-bench                  16 of 16         RTL, 834 ps
-gate-level bench       24 of 24         the grade's netlist, 834 ps
-=====================  ===============  ===================================
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for cowslip_tr_1200: run once with --record, and commit it
+
+Run g-sign-2 repeated it with ``--record`` and gave
+``SIGNOFF PASS cowslip_tr_1200: 30 passed``, with the planted fault of the
+LEF check caught. Its figures:
+
+=====================================  ===================================
+figure                                 g-sign-2
+=====================================  ===================================
+setup slack, func, SS / TT / FF        +19.5 / +246.6 / +286.8 ps
+hold slack, func, SS / TT / FF         +35.3 / +17.6 / +6.7 ps
+setup / hold slack, shift, SS / FF     +548.5 / +6.7 ps
+output setup at SS                     +156.7 ps
+port skew, ``clk``, SS / FF            29.5 / 18.2 ps (limit 41.7 ps)
+IR drop, VDD / VSS                     1.25% / 1.30% (estimate)
+power, workload at 1.2 GHz             80.4 mW (estimate)
+cell area, wire length                 8,947.5 um2, 220,150 um
+DRC, LVS                               0 on 40 of 200 windows, pass
+bench, gate-level bench at 834 ps      16 of 16, 24 of 24
+coverage, mutants                      100% and 100%, 30 of 30 and 20 of 20
+=====================================  ===================================
+
+Power and IR drop rest on the SRAM's typical-only view and the
+specification's 3 mW per SRAM. Of the 80.4 mW, the four SRAMs take 38.3 mW,
+the clock 6.3 mW and leakage 0.6 mW.
 
 Own checks
 ----------
 
-Run g-checks-1 (``make grade-checks``) on g-route-2's final database.
+Run g-checks-1 (``make grade-checks``) on g-route-2's final database, with
+the views check's clock period then still fixed at 941.176 ps, and its views
+check repeated after commit ``b77a9a0``, which takes the period from the
+functional constraints.
 
 =============================  ==========================================================
 check                          result
@@ -215,4 +231,60 @@ broadcast fanout               pass, 560 registers, at most 15 loads through buf
 stage slack                    pass, every stage timed
 clock tree                     pass, func and shift at SS and FF
 clock slew                     pass, worst 67.3 ps at SS (80 ps), all modes and corners
+scan shift                     pass, 8 chains in 2,696 shift cycles
+floorplan and scan targets     pass, 0 failed
+reserved M7 groups             pass, 10 groups open in the LEF
+LEF against release 1.0        pass, byte-identical
+timing views, FF               pass, within 3.13 ps
+timing views, SS               fail, ``sts_*`` setup +6.24 ps (6 ps allowed)
 =============================  ==========================================================
+
+The first views check read 108 to 114 ps on ``in_*`` and ``out_*`` setup,
+which was the views side's own ``clk`` period of 941.176 ps. With the period
+taken from the constraints, the SS side reads::
+
+  out_*        setup     165.71    139.32      +26.39   +20.60      +5.78
+  sts_*        setup    4827.17   4809.24      +17.93   +11.69      +6.24
+  in_*         hold       62.84     57.39       +5.45   +11.05      -5.60
+  VIEWS SS FAIL: sts_* setup differs from the block by +17.93 ps, +6.24 ps beyond the derate's share
+
+``make views-parts`` on the grade takes the SS remainders apart (ps):
+
+=============  =========  ==========  =====  =====  =====
+group          remainder  from mean   clock  data   rest
+=============  =========  ==========  =====  =====  =====
+``sts_*`` set  +6.24      -           +5.10  0.00   +1.15
+``out_*`` set  +5.78      -           +5.43  0.00   +0.36
+``in_*`` hold  -5.60      -           +5.43  -10.90 -0.12
+=============  =========  ==========  =====  =====  =====
+
+The clock part, the model's ideal clock edge at the pins, is the same as in
+both releases (+5.13 ps on ``sts_*`` setup in release 1.0). The rest, model
+against block with ideal ports, is 1.15 ps on ``sts_*`` setup, against
+0.51 ps in release 1.0, and no cause for that rise was found. The status
+outputs' delay tables are nearly linear around 10 fF (3.26 and 3.20 ps/fF on
+either side), and their worst path is a flop, an inverter and the port
+buffer.
+
+Two further models were written from the grade's database in a scratch
+folder and checked at SS. One was characterized with a 17.5 ps transition on
+``clk`` and ``pclk``, what the specified driver gives at these pins (14.1 to
+19.4 ps measured at SS). It brought ``sts_*`` setup to +2.11 ps and ``out_*``
+setup to +1.46 ps, but moved ``in_*`` hold to -9.92 ps. The other added a
+9.5 ps transition on the data inputs (9.1 ps measured on ``in_xi[0]``) and
+left ``in_*`` hold at -6.61 ps with every other group within 2.2 ps. A
+model scalar at its pins can follow the driver's edge either at the clock
+or at the data checks, not both. These are two attempts, and the diagnosis
+supports no third, so the committed views stay as they were and the miss is
+listed in ``signoff/pending`` with its figure and cause.
+
+Still open
+----------
+
+- The views check at SS (above).
+- A fresh-clone ``make signoff`` of all three configurations and the
+  grade's release run.
+- The incremental routes inside g-trial-2's own global-route stage print
+  no congestion table (its script is unchanged). The route stage's full
+  global route of the same placement and both of its incremental routes
+  show no overflow.

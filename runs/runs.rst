@@ -26,6 +26,11 @@ g-bench     66bb83b  bench PASS       n/a       n/a       n/a        n/a       n
 g-trial-1   e3efd15  global route     -33.7     -11.52    +3.1 FF    0         n/a    185.76 x 92.88 um
 g-trial-2   47212cd  global route     -2.9      -0.003    +14.8 FF   -         n/a    185.76 x 92.88 um
 g-trial-2b  e68e5a7  global route     -2.9      -0.003    +14.8 FF   -         n/a    185.76 x 92.88 um
+g-route-1   n/a      detailed route   +3.3      0         +15.0 FF   0         n/a    185.76 x 92.88 um
+g-route-2   74a8d15  routed           +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
+rebuild-1   74a8d15  views            +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+g-sign-1    74a8d15  FAIL: record     +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
+g-sign-2    74a8d15  SIGNOFF PASS     +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
 ==========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -55,3 +60,12 @@ g-trial-1 and g-trial-2 are the 1.2 GHz grade's trials at 833.333 ps, timed
 on global-route estimates at SS and FF, and g-trial-2b repeats g-trial-2
 exactly (*Speed grade trials*). g-trial-2's incremental global routes after
 its repair report no overflow figure, shown as -.
+g-route-1 ran the grade's route stage with the scripts of ``74a8d15`` less
+the removal of unloaded buffers, and stopped in detailed routing (its
+figures are the route stage's on global route). g-route-2 is the grade's
+layout from that repaired global route to its final database and views, and
+g-sign-1 and g-sign-2 are sign-off runs on it, the second with
+``--record`` (*Speed grade closure*). rebuild-1 reran release 1.0's route,
+routed repair, views and release 1.1's views with the scripts of ``74a8d15``
+in the build folder of this machine, and its route and routed-repair databases, DEF, netlists, LEFs,
+Liberty and SDC views came out byte-identical to clean-4's.
