@@ -261,10 +261,22 @@ group          remainder  from mean   clock  data   rest
 The clock part, the model's ideal clock edge at the pins, is the same as in
 both releases (+5.13 ps on ``sts_*`` setup in release 1.0). The rest, model
 against block with ideal ports, is 1.15 ps on ``sts_*`` setup, against
-0.51 ps in release 1.0, and no cause for that rise was found. The status
-outputs' delay tables are nearly linear around 10 fF (3.26 and 3.20 ps/fF on
-either side), and their worst path is a flop, an inverter and the port
-buffer.
+0.51 ps in release 1.0. The status outputs' delay tables are nearly linear
+around 10 fF (3.26 and 3.20 ps/fF on either side), so the table does not
+cause it. With ideal ports, ``sts_lock``'s path is a flop, an inverter and
+the port buffer (``BUFx2_ASAP7_75t_R``), and the two sides read::
+
+  block  output293/Y  10.58 fF  slew 85.20  +57.84  219.02
+         sts_lock               slew 85.40   +2.40  221.42
+  views  u_cowslip_tr/sts_lock  10.58 fF  slew 80.02  220.48
+
+The model reaches the pin 0.94 ps earlier and with a 5.4 ps faster edge, so
+it follows the RC of the wire from the port buffer to the pin only in part.
+The grade's two status buffers stand 5.2 and 12.2 um from their pins,
+against 2.5 and 3.2 um in release 1.0, placed at 941 ps instead of
+833 ps. Across all ports the distances are alike (outputs: median 2.7 um
+in both, at most 21.0 um in the grade and 15.9 um in release 1.0), so the
+status outputs are the worst group by the place of two buffers.
 
 Two further models were written from the grade's database in a scratch
 folder and checked at SS. One was characterized with a 17.5 ps transition on
@@ -274,9 +286,12 @@ setup to +1.46 ps, but moved ``in_*`` hold to -9.92 ps. The other added a
 9.5 ps transition on the data inputs (9.1 ps measured on ``in_xi[0]``) and
 left ``in_*`` hold at -6.61 ps with every other group within 2.2 ps. A
 model scalar at its pins can follow the driver's edge either at the clock
-or at the data checks, not both. These are two attempts, and the diagnosis
-supports no third, so the committed views stay as they were and the miss is
-listed in ``signoff/pending`` with its figure and cause.
+or at the data checks, not both, so neither model was kept. A third
+attempt follows from the path above: the status port buffers held at their
+pins in placement, or a stronger port driver, which would shorten the wire
+or the edge that the model follows only in part. Either needs a new
+placement or a round of routed repair on the grade, and was not run here, so
+the miss stands in ``signoff/pending`` with its figure and cause.
 
 Still open
 ----------

@@ -192,9 +192,12 @@ configurations and the grade's release run.
   `sts_*` setup, the derate's share aside, over the own check's 6 ps. The
   model's ideal clock edge gives 5.10 ps of it, as in both releases, and
   1.15 ps remain between model and block with ideal ports (0.51 ps in
-  release 1.0). Characterizing the model at the specified driver's
-  transitions moved the miss to `in_*` hold (-6.61 ps at best), so the
-  views were kept and the miss is listed (*Speed grade closure*).
+  release 1.0), from the wire between the two status port buffers and their
+  pins, which stand 5.2 and 12.2 um apart (2.5 and 3.2 um in release 1.0).
+  Characterizing the model at the specified driver's transitions moved the
+  miss to `in_*` hold (-6.61 ps at best), so the views were kept and the
+  miss is listed (*Speed grade closure*). Holding those buffers at their
+  pins is the next attempt.
 - The grade's 1,791 hold buffers (130.6 um2) sit mostly on scan paths that
   cross between clock-gate branches (1,228) and on the sample inputs, which
   have no minimum input delay (400). The tree's skew at SS is 51.7 ps,
