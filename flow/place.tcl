@@ -28,6 +28,34 @@ foreach type {CORE_TIEHIGH CORE_TIELOW} {
 # global placement
 set density [expr {[gpl::get_global_placement_uniform_density -pad_left 1 -pad_right 1] + 0.05}]
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+
+# The 1.2 GHz grade's placement pulls some port buffers away from their pins, and its timing views follow a long
+# wire between buffer and pin only in part, so the grade moves each port buffer to its pin before legalization.
+if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)} {
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "place: $moved port buffers moved to their pins"
+}
 estimate_parasitics -placement
 repair_design
 
