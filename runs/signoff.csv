@@ -18,19 +18,19 @@ cowslip_tr,wire_length_um,214438
 cowslip_tr_1200,bench_io_latency_cycles,7
 cowslip_tr_1200,bench_loop_latency_cycles,20
 cowslip_tr_1200,bench_samples_per_cycle,3.9992
-cowslip_tr_1200,cell_area_um2,8947.47
+cowslip_tr_1200,cell_area_um2,8941.56
 cowslip_tr_1200,core_area_um2,17253.4
 cowslip_tr_1200,die_area_um2,18065.2
 cowslip_tr_1200,excepted_endpoints,2296
 cowslip_tr_1200,exceptions,20
-cowslip_tr_1200,hold_slack_ns,0.006709
+cowslip_tr_1200,hold_slack_ns,0.006189
 cowslip_tr_1200,max_delays_ns,6.77451
 cowslip_tr_1200,period_ns,0.833333
-cowslip_tr_1200,power_mw,80.4334
-cowslip_tr_1200,setup_slack_ns,0.019542
+cowslip_tr_1200,power_mw,80.4217
+cowslip_tr_1200,setup_slack_ns,0.022163
 cowslip_tr_1200,synth_cells,62420
 cowslip_tr_1200,timed_endpoints,20390
-cowslip_tr_1200,wire_length_um,220151
+cowslip_tr_1200,wire_length_um,220122
 cowslip_tr_eco1,bench_io_latency_cycles,7
 cowslip_tr_eco1,bench_loop_latency_cycles,20
 cowslip_tr_eco1,bench_samples_per_cycle,3.9992
