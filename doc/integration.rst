@@ -531,8 +531,8 @@ The 1.2 GHz grade, ``cowslip_tr_1200``, is release 1.1's function at a
 ``clk`` period of 833.333 ps (*Speed grade 1.2 GHz*). ``make grade`` writes
 its database, DEF, netlist and GDS under ``build/cowslip_tr_1200/final/`` and
 the same set of views as the releases under ``build/cowslip_tr_1200/views/``.
-The figures below come from run g-route-2 and its sign-off run g-sign-2
-(commit ``74a8d15``) unless another source is named.
+The figures below come from run g-route-3 (commit ``6347cca``), its sign-off
+run g-sign-3 and its own checks g-checks-2 unless another source is named.
 
 Nothing that an integrator places or connects changes. The grade's LEF is
 byte-identical to release 1.0's (``make check-grade-lef``), so outline, pins,
@@ -541,7 +541,7 @@ those of release 1.0, and sign-off's frozen comparison with release 1.0's
 final database keeps ports, pins, pin order and outline. Registers, fields,
 resets, latencies in ``clk`` cycles and the lock rule are those of release
 1.1. The placement, clock tree, scan chains and routing inside the macro are
-new.
+new, and every port buffer stands within 2.6 um of its pin.
 
 ==============================  ===========================  ===========================
 item                            release 1.1                  1.2 GHz grade
@@ -550,31 +550,31 @@ item                            release 1.1                  1.2 GHz grade
 ``in_*``, ``out_*`` budgets     375 ps, 425 ps               375 ps, 425 ps
 scan ports of ``clk`` chains    470 ps                       417 ps
 ``rst_n`` bound                 941.176 ps                   833.333 ps
-``clk`` insertion at SS         170.0 / 191.2 / 210.9 ps     162.2 / 191.7 / 213.8 ps
-``clk`` insertion at FF         118.2 / 130.5 / 144.5 ps     112.7 / 130.9 / 146.8 ps
-``clk`` skew at SS / FF         40.9 / 26.3 ps               51.7 / 34.1 ps
-port registers about the mean   -17.2 to +7.6 ps (SS)        -29.5 to +14.9 ps (SS)
-``pclk`` insertion at SS        76.7 / 81.0 / 89.6 ps        77.0 / 82.7 / 94.2 ps
-``in_*`` setup / hold at SS     -50.7 to -14.0 / 49.6 to     -100.8 to -14.9 / 51.3 to
-(Liberty constraint)            77.9 ps                      131.2 ps
-``out_*`` clock to output at    311.4 to 358.1 ps            310.9 to 404.1 ps
+``clk`` insertion at SS         170.0 / 191.2 / 210.9 ps     163.0 / 192.5 / 214.8 ps
+``clk`` insertion at FF         118.2 / 130.5 / 144.5 ps     113.4 / 131.6 / 147.7 ps
+``clk`` skew at SS / FF         40.9 / 26.3 ps               51.7 / 34.3 ps
+port registers about the mean   -17.2 to +7.6 ps (SS)        -29.5 to +15.6 ps (SS)
+``pclk`` insertion at SS        76.7 / 81.0 / 89.6 ps        77.5 / 83.7 / 95.7 ps
+``in_*`` setup constraint, SS   -50.7 to -14.0 ps            -50.6 to -13.7 ps
+``in_*`` hold constraint, SS    49.6 to 77.9 ps              50.0 to 84.0 ps
+``out_*`` clock to output at    311.4 to 358.1 ps            317.2 to 408.2 ps
 SS, 10 fF
-``out_*`` early clock to        182.2 to 200.7 ps            182.7 to 225.1 ps
+``out_*`` early clock to        182.2 to 200.7 ps            186.6 to 227.7 ps
 output at FF, 10 fF
 power, workload (estimate)      71.4 mW                      80.4 mW
-scan chains                     7 x 670 to 683, 1 x 168      6 x 672, 1 x 673, 1 x 168
+scan chains                     670 to 683, and 168          672 (six), 673, and 168
 ==============================  ===========================  ===========================
 
 Insertion is given as minimum, mean and maximum over the registers, from
 the block's own clock-tree check. The Liberty figures are the ranges over
-the ``in_*`` and ``out_*`` pins in the SS and FF views (``scripts/views_summary.py``
-on both releases' and the grade's views). The grade's ``out_*`` outputs
-leave up to 46 ps later at SS than release 1.1's, and its ``in_*`` hold
-constraints are up to 53 ps larger, since the placement and the clock tree
-are new. Both stay inside the budgets, which count
-from the mean clock arrival as for the releases. The chip's clock tree
-matches the grade's mean ``clk`` insertion as it does the releases', which
-are within 0.5 ps of it.
+the ``in_*`` and ``out_*`` pins in the SS views and the FF early view
+(``scripts/views_summary.py`` on release 1.1's and the grade's views). The
+grade's ``out_*`` outputs leave up to 50 ps later at SS than release 1.1's,
+since the placement and the clock tree are new. The budgets, which count
+from the mean clock arrival as for the releases, are met with at least
+152.3 ps of output setup slack at SS. The chip's clock tree matches the
+grade's mean ``clk`` insertion as it does the releases', which are within
+1.3 ps of it.
 
 The scan chains are stitched anew. Chains 0 to 5 hold 672 flip-flops each
 and keep their outputs true, chain 6 holds 673 and its output is inverted,
@@ -582,12 +582,11 @@ and chain 7 on ``pclk`` holds 168 as before. Loading a pattern takes 673
 shift cycles.
 
 Power of the workload at 1.2 GHz is 80.4 mW at the typical corner, against
-71.4 mW for release 1.1, and rests on the SRAM's typical-only view and the
-specification's 3 mW per SRAM, so it is an estimate. IR drop is given in the
-README's release 2.0 table, also as an estimate.
+71.4 mW for release 1.1. The static IR drop is 1.25% on VDD and 1.30% on VSS
+(release 1.0: 1.16% and 1.20%), which leaves 1.70% of the 3% to the chip.
+Both rest on the SRAM's typical-only view and the specification's 3 mW per
+SRAM, so they are estimates.
 
-The grade's timing views agree with the block within 6 ps at FF in every
-port group. At SS the status outputs (``sts_*``) read 6.24 ps more
-optimistic than the block, beyond the derate's share, against the 6 ps that
-the check allows, and every other group agrees within 6 ps. This is listed
-as open.
+The grade's timing views agree with the block within 5.72 ps at SS and
+2.51 ps at FF in every port group, the derate's share aside, as *Timing
+views* describes for the releases.

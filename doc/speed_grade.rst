@@ -81,11 +81,14 @@ Closure
 ``make grade`` continues from the trial's repaired global route through the
 release's route, routed-repair and final scripts, which read the stage to
 start from (``ROUTE_FROM``) and the plan above (``REPAIR_VT_PLAN``), and then
-writes the views. The route stage removes the placement buffers that chain
-stitching left without a load, repairs once more on global-route wires and
-routes. The routed layout meets setup at every stage with +19.5 ps at SS and
-hold with +6.7 ps at FF, so the routed repair stage changes nothing. The
-final database has 3.78% SLVT cells and 1,791 LVT hold buffers (run
-g-route-2, *Speed grade closure*). ``make signoff`` builds and signs off the
-grade after both releases, and ``make grade-checks`` runs the own checks on
-its final database and views.
+writes the views. The grade's placement moves every port buffer to its pin
+before legalization (``PORT_BUFFERS_AT_PINS``), because its timing-driven
+placement at 833.333 ps left some of them up to 12 um inward, where the
+timing views follow the wire to the pin only in part. The route stage
+removes the placement buffers that chain stitching left without a load,
+repairs once more on global-route wires and routes. The routed layout meets
+setup with +22.2 ps at SS and hold with +6.2 ps at FF, so the routed repair
+stage changes nothing. The final database has 3.90% SLVT cells and 1,797
+LVT hold buffers (run g-route-3, *Speed grade closure*). ``make signoff``
+builds and signs off the grade after both releases, and ``make
+grade-checks`` runs the own checks on its final database and views.

@@ -71,51 +71,153 @@ The final database has 70,631 cells (9,028.1 um2, 58.8% of the core with
 the SRAMs), 2,669 of them SLVT (3.78%), and 319,139 um of global route. Its
 LEF is byte-identical to release 1.0's.
 
+Sign-off of g-route-2
+---------------------
+
+Run g-sign-1 (``signoff run signoff/cowslip_tr_1200.toml -j 6`` on
+g-route-2's build) passed 30 checks and failed only ``record``, since
+``runs/signoff.csv`` had no row for the grade yet::
+
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for cowslip_tr_1200: run once with --record, and commit it
+
+Run g-sign-2 repeated it with ``--record`` and gave
+``SIGNOFF PASS cowslip_tr_1200: 30 passed`` (setup +19.5 ps at SS, hold
++6.7 ps at FF, 80.4 mW). Run g-checks-1 (``make grade-checks``) then passed
+every own check but the timing views at SS.
+
+Timing views
+------------
+
+The first views check read 108 to 114 ps on ``in_*`` and ``out_*`` setup,
+which was the views side's own ``clk`` period of 941.176 ps. Commit
+``b77a9a0`` takes the period from the functional constraints. The SS side
+then read::
+
+  out_*        setup     165.71    139.32      +26.39   +20.60      +5.78
+  sts_*        setup    4827.17   4809.24      +17.93   +11.69      +6.24
+  in_*         hold       62.84     57.39       +5.45   +11.05      -5.60
+  VIEWS SS FAIL: sts_* setup differs from the block by +17.93 ps, +6.24 ps beyond the derate's share
+
+``make views-parts`` on the grade takes the SS remainders apart (ps):
+
+=============  =========  =====  ======  =====
+group          remainder  clock  data    rest
+=============  =========  =====  ======  =====
+``sts_*`` set  +6.24      +5.10  0.00    +1.15
+``out_*`` set  +5.78      +5.43  0.00    +0.36
+``in_*`` hold  -5.60      +5.43  -10.90  -0.12
+=============  =========  =====  ======  =====
+
+The clock part, the model's ideal clock edge at the pins, is the same as in
+both releases (+5.13 ps on ``sts_*`` setup in release 1.0). The rest, model
+against block with ideal ports, is 1.15 ps on ``sts_*`` setup, against
+0.51 ps in release 1.0. Three attempts followed.
+
+1. A model characterized with a 17.5 ps transition on ``clk`` and ``pclk``,
+   what the specified driver gives at these pins (14.1 to 19.4 ps measured
+   at SS), written in a scratch folder. It brought ``sts_*`` setup to
+   +2.11 ps and ``out_*`` setup to +1.46 ps, but moved ``in_*`` hold to
+   -9.92 ps.
+2. The same with a 9.5 ps transition on the data inputs as well (9.1 ps
+   measured on ``in_xi[0]``). Every group came within 2.2 ps but ``in_*``
+   hold, at -6.61 ps. A model scalar at its pins can follow the driver's
+   edge either at the clock or at the data checks, not both, so neither
+   model was kept.
+3. The status outputs' own path. With ideal ports, ``sts_lock`` runs from a
+   flop through an inverter and the port buffer, and the two sides read::
+
+     block  output293/Y  10.58 fF  slew 85.20  +57.84  219.02
+            sts_lock               slew 85.40   +2.40  221.42
+     views  u_cowslip_tr/sts_lock  10.58 fF  slew 80.02  220.48
+
+   The model reaches the pin 0.94 ps earlier and with a 5.4 ps faster edge,
+   so it follows the wire from the port buffer to the pin only in part. The
+   grade's timing-driven placement had left the two status buffers 5.2 and
+   12.2 um from their pins, against 2.5 and 3.2 um in release 1.0. Commit
+   ``6347cca`` therefore has the grade's placement move every port buffer to
+   its pin before legalization (``PORT_BUFFERS_AT_PINS``, which the release
+   leaves unset). Run g-route-3 rebuilt the grade from placement with it:
+   all 293 port buffers stand within 2.6 um of their pins, and the views
+   check passes at both corners.
+
+=============  ==============  ==============
+SS remainder   g-route-2       g-route-3
+=============  ==============  ==============
+``in_*`` set   +0.07           -0.01
+``in_*`` hold  -5.60           +2.85
+``out_*`` set  +5.78           +5.72
+``sts_*`` set  +6.24           +5.32
+``apb_*`` out  +5.39           +5.32
+=============  ==============  ==============
+
+At FF the largest remainder is +2.51 ps (``out_*`` setup). ``out_*`` setup at
+SS stays within 0.3 ps of the tolerance, as in both releases (5.77 ps), since
+its clock part alone is 5.43 ps.
+
+Run g-route-3
+-------------
+
+Commit ``6347cca``, ``make grade THREADS=8`` from placement. Placement moved
+the 293 port buffers, and the internal paths did not change: after the tree
+the worst setup path was again -118.9 ps with TNS -26.2 ns, and after the
+repair on global route -2.9 ps with 70,544 cells and 3.79% SLVT. The route
+stage removed the same 20 unloaded buffers, ended on global route at
++2.3 ps setup and +15.0 ps hold at FF with no overflow in its full and both
+incremental routes, and detailed routing ended with no violation. On the
+extraction setup read +22.2 ps and hold +6.2 ps at FF, so the routed repair
+stage again changed nothing. The final database has 70,589 cells
+(9,022.2 um2, 58.8% of the core with the SRAMs), 2,756 of them SLVT (3.90%),
+and its LEF is byte-identical to release 1.0's.
+
 Stage slack
 -----------
 
-Setup slack at SS in ps. *1.1* is release 1.1's final database at 941 ps,
-*GR* the route stage's database after its repair on global route, and
-*routed* the grade's final database on the views' extraction, which equals
-the route stage's own.
+Setup slack at SS in ps for the release database, g-route-3's final
+database. *1.1* is release 1.1's final database at 941 ps, *GR* the route
+stage's database after its repair on global route, and *routed* the final
+database on the views' extraction, which equals the route stage's own. The
+last column is hold at SS.
 
 =======  =========  =======  =======  =======  ===========
 stage    endpoints  1.1      GR       routed   routed hold
 =======  =========  =======  =======  =======  ===========
-I0       194        334.5    224.9    228.1    38.2
-I1       387        516.0    304.8    330.1    39.6
-F1       1722       54.2     5.4      28.3     37.1
-F2       1594       60.9     5.0      26.2     35.3
-F3       1274       35.1     3.8      23.6     36.4
-F4       538        41.7     3.4      24.8     38.0
-R1       530        176.5    14.5     57.8     37.1
-D1       391        36.6     5.0      20.3     39.4
-D2       83         40.1     7.7      30.0     36.1
-A1       503        104.3    5.6      25.9     40.2
-A2       77         86.7     3.3      19.5     36.0
-C1       90         36.5     5.6      26.6     40.1
-C2       117        35.7     5.1      26.1     40.3
-C3       123        40.9     4.9      36.4     40.8
-C4       123        37.0     5.9      35.6     39.3
-C5       123        47.5     5.4      35.3     40.0
-C6       123        46.1     5.7      34.8     40.3
-C7       123        48.1     4.9      30.8     41.1
-C8       91         40.5     5.0      31.0     40.3
-C9       35         125.1    53.5     82.7     40.9
-L1       193        34.6     5.1      27.1     39.9
-L2       216        33.2     5.0      30.9     39.6
-N1       161        53.3     5.3      28.9     41.8
-N2       97         55.9     8.9      33.3     40.2
-B1       194        194.8    88.7     155.3    37.3
-B2       306        107.2    36.9     104.2    40.1
-slips    68         44.3     7.5      48.7     40.8
-CDC      224        149.6    94.5     148.6    37.9
-APB      312        793.4    670.4    676.7    38.0
+I0       194        334.5    223.4    225.4    38.3
+I1       387        516.0    304.8    327.7    39.6
+F1       1722       54.2     5.3      25.8     37.6
+F2       1594       60.9     5.1      25.6     35.0
+F3       1274       35.1     3.6      25.1     35.7
+F4       538        41.7     4.2      25.8     37.3
+R1       530        176.5    14.9     56.9     37.4
+D1       391        36.6     4.0      22.2     39.2
+D2       83         40.1     7.6      28.9     36.4
+A1       503        104.3    13.0     30.9     40.2
+A2       77         86.7     5.5      22.2     35.8
+C1       90         36.5     5.6      25.5     40.2
+C2       117        35.7     5.2      24.4     40.2
+C3       123        40.9     5.8      37.4     40.8
+C4       123        37.0     6.7      36.3     40.8
+C5       123        47.5     2.3      28.3     40.1
+C6       123        46.1     5.8      34.9     40.3
+C7       123        48.1     3.0      33.6     41.3
+C8       91         40.5     5.2      30.2     40.3
+C9       35         125.1    53.4     86.7     39.4
+L1       193        34.6     5.4      26.6     39.9
+L2       216        33.2     5.1      29.7     39.7
+N1       161        53.3     5.3      33.9     41.8
+N2       97         55.9     7.1      31.7     39.5
+B1       194        194.8    88.7     147.8    35.8
+B2       306        107.2    36.9     96.6     39.0
+slips    68         44.3     5.6      48.0     40.8
+CDC      224        149.6    94.2     141.2    37.7
+APB      312        793.4    670.4    678.6    38.9
 resets   8          816.4    707.4    709.2    36.9
-ports    176        226.3    130.6    153.6    98.7
+ports    176        226.3    129.0    151.5    98.0
 =======  =========  =======  =======  =======  ===========
 
-Hold is at SS in this table. The worst stage at SS is A2 (+19.5 ps).
+The extraction gained 2.0 to 59.1 ps a stage against the global-route
+estimate, as in g-route-2, and the worst stages at SS are D1 and A2 at
++22.2 ps. Hold at FF went from +15.0 ps on global route to +6.2 ps.
 
 Threshold voltage by unit
 -------------------------
@@ -127,18 +229,38 @@ clock tree and other   542 of 559       96.96%
 output ports           0 of 346         0.00%
 u_apb                  2 of 763         0.26%
 u_apb_reset            0 of 7           0.00%
-u_average              48 of 2295       2.09%
-u_cdc                  2 of 376         0.53%
-u_cordic               555 of 9834      5.64%
+u_average              45 of 2289       1.97%
+u_cdc                  2 of 377         0.53%
+u_cordic               588 of 9826      5.98%
 u_core_reset           0 of 7           0.00%
-u_detector             652 of 7817      8.34%
-u_farrow               208 of 40821     0.51%
-u_input                1 of 1178        0.08%
-u_loop_filter          638 of 3724      17.13%
-u_nco                  21 of 1661       1.26%
-u_output               0 of 1243        0.00%
-all                    2669 of 70631    3.78%
+u_detector             725 of 7818      9.27%
+u_farrow               209 of 40784     0.51%
+u_input                1 of 1180        0.08%
+u_loop_filter          621 of 3725      16.67%
+u_nco                  21 of 1663       1.26%
+u_output               0 of 1245        0.00%
+all                    2756 of 70589    3.90%
 =====================  ===============  =======
+
+Broadcast registers
+-------------------
+
+The own fanout check counts each broadcast register's loads through
+buffers. The worst is an ``f1_code`` register with 15 loads, against 24
+allowed.
+
+===============  =========  ==========
+registers        count      most loads
+===============  =========  ==========
+``f1_code``      256        15
+``b2_offset_i``  32         13
+``b2_offset_q``  32         13
+``b1_offset``    8          9
+``b2_mu``        80         8
+``n2_offset``    4          3
+``n2_mu``        40         3
+others           108        2
+===============  =========  ==========
 
 Hold buffers
 ------------
@@ -148,63 +270,57 @@ endpoints behind it and times their hold paths at FF on the views'
 extraction. An endpoint counts as skew-driven when its path without the
 buffers would meet hold if the launch and capture clocks arrived together,
 and as a short path otherwise. Skew is the capture clock's arrival less the
-launch clock's, less the reconvergence credit.
+launch clock's, less the reconvergence credit (ps below).
 
-===========================  =======  =========  =========  ===========  ====  =====
-class and unit               buffers  endpoints  skew med   skew max     skew  short
-===========================  =======  =========  =========  ===========  ====  =====
-scan, u_farrow               596      514        9.5        37.5         512   2
-scan, u_nco                  181      150        11.7       33.1         150   0
-scan, u_input                131      85         19.7       33.2         85    0
-scan, other units            320      296        5.1-14.5   13.6-35.9    296   0
-functional, u_input          400      169        13.1       33.2         96    73
-functional, u_farrow         115      177        11.5       37.8         177   0
-functional, other units      45       83         10.2-14.1  14.2-19.7    83    0
-all                          1,791    1,568                              1,399 75
-===========================  =======  =========  =========  ===========  ====  =====
+===========================  =======  =========  ========  ========  ====  =====
+class and unit               buffers  endpoints  skew med  skew max  skew  short
+===========================  =======  =========  ========  ========  ====  =====
+scan, ``u_farrow``           594      514        9.4       38.4      512   2
+scan, ``u_nco``              181      150        11.8      33.4      150   0
+scan, ``u_input``            131      85         19.5      33.3      85    0
+scan, other units            323      299        5.0-14.1  12.8-36.0 299   0
+functional, ``u_input``      402      170        12.0      33.0      102   68
+functional, ``u_farrow``     116      178        11.3      38.0      178   0
+functional, other units      47       83         10.5-14.2 14.5-19.2 83    0
+all                          1,797    1,573                          1,409 70
+===========================  =======  =========  ========  ========  ====  =====
 
-The 1,791 buffers (all ``BUFx2_ASAP7_75t_R``, 130.6 um2) are the 1,768 of
-g-trial-2 and the route stage's 23. Two thirds (1,228) sit on scan shift
-paths, whose Q-to-SI wires take about 30 ps and cross between clock-gate
-branches with up to 37.5 ps of skew. These paths meet hold at zero skew, so
-they are buffered because of the skew between branches, not because they are
-short. Of the functional buffers, 400 sit on the sample ports' paths into
-``u_input``, which have no minimum input delay. The 75 short-path endpoints
-are almost all there (73). The tree's skew at SS is 51.7 ps over 4,707
-registers against 40.9 ps in release 1.1.
+The 1,797 buffers (all ``BUFx2_ASAP7_75t_R``, 131.0 um2) compare with 611 in
+g-trial-1, 1,768 in g-trial-2 and 1,791 in g-route-2. Two thirds (1,229)
+sit on scan shift paths, whose Q-to-SI wires take about 30 ps and cross
+between clock-gate branches with up to 38 ps of skew. These paths meet hold
+at zero skew, so they are buffered because of the skew between branches,
+not because they are short. Of the functional buffers, 402 sit on the sample
+ports' paths into ``u_input``, which have no minimum input delay, and 68 of
+the 70 short-path endpoints are there. The tree's skew at SS is 51.7 ps over
+4,707 registers, against 40.9 ps in release 1.1.
 
-The route stage's 15 ps hold margin on global route left +6.7 ps after
-extraction, 8.3 ps lost. A 10 ps margin, which left -2.5 ps in release 1.0
-(see the comment in the route script), would leave about +1.7 ps here, so
+The route stage's 15 ps hold margin on global route left +6.2 ps after
+extraction, 8.8 ps lost. A 10 ps margin, which left -2.5 ps in release 1.0
+(see the comment in the route script), would leave about +1.2 ps here, so
 the margin is still what the grade needs. 357 skew-driven endpoints meet
 hold at zero skew by less than the margin, which is where the margin costs
 buffers.
 
-Sign-off
---------
+Sign-off and own checks of g-route-3
+------------------------------------
 
-Run g-sign-1 (``signoff run signoff/cowslip_tr_1200.toml -j 6`` on
-g-route-2's build) passed 30 checks and failed only ``record``, since
-``runs/signoff.csv`` had no row for the grade yet::
-
-  ERROR record       0 of 1 items passed, 0 s
-        error run: runs/signoff.csv has no row for cowslip_tr_1200: run once with --record, and commit it
-
-Run g-sign-2 repeated it with ``--record`` and gave
-``SIGNOFF PASS cowslip_tr_1200: 30 passed``, with the planted fault of the
-LEF check caught. Its figures:
+Run g-sign-3 (``signoff run signoff/cowslip_tr_1200.toml -j 6 --record``)
+gave ``SIGNOFF PASS cowslip_tr_1200: 30 passed`` with the planted fault of
+the LEF check caught, and run g-checks-2 (``make grade-checks``) passed every
+own check.
 
 =====================================  ===================================
-figure                                 g-sign-2
+figure                                 g-sign-3
 =====================================  ===================================
-setup slack, func, SS / TT / FF        +19.5 / +246.6 / +286.8 ps
-hold slack, func, SS / TT / FF         +35.3 / +17.6 / +6.7 ps
-setup / hold slack, shift, SS / FF     +548.5 / +6.7 ps
-output setup at SS                     +156.7 ps
+setup slack, func, SS / TT / FF        +22.2 / +227.2 / +270.0 ps
+hold slack, func, SS / TT / FF         +35.0 / +16.8 / +6.2 ps
+setup / hold slack, shift, SS / FF     +547.3 / +6.2 ps
 port skew, ``clk``, SS / FF            29.5 / 18.2 ps (limit 41.7 ps)
+clock insertion, ``clk`` at SS         192.5 ps mean, 51.7 ps skew
 IR drop, VDD / VSS                     1.25% / 1.30% (estimate)
 power, workload at 1.2 GHz             80.4 mW (estimate)
-cell area, wire length                 8,947.5 um2, 220,150 um
+cell area, wire length                 8,941.6 um2, 220,122 um
 DRC, LVS                               0 on 40 of 200 windows, pass
 bench, gate-level bench at 834 ps      16 of 16, 24 of 24
 coverage, mutants                      100% and 100%, 30 of 30 and 20 of 20
@@ -214,92 +330,33 @@ Power and IR drop rest on the SRAM's typical-only view and the
 specification's 3 mW per SRAM. Of the 80.4 mW, the four SRAMs take 38.3 mW,
 the clock 6.3 mW and leakage 0.6 mW.
 
-Own checks
-----------
-
-Run g-checks-1 (``make grade-checks``) on g-route-2's final database, with
-the views check's clock period then still fixed at 941.176 ps, and its views
-check repeated after commit ``b77a9a0``, which takes the period from the
-functional constraints.
-
 =============================  ==========================================================
-check                          result
+own check (g-checks-2)         result
 =============================  ==========================================================
 four-state                     pass, 4,088 ``clk`` cycles, no unknown output
-SLVT share                     pass, 3.78% of 70,631 cells (at most 32%)
+SLVT share                     pass, 3.90% of 70,589 cells (at most 32%)
 broadcast fanout               pass, 560 registers, at most 15 loads through buffers (24)
 stage slack                    pass, every stage timed
 clock tree                     pass, func and shift at SS and FF
-clock slew                     pass, worst 67.3 ps at SS (80 ps), all modes and corners
+clock slew                     pass, worst 68.6 ps at SS (80 ps), all modes and corners
 scan shift                     pass, 8 chains in 2,696 shift cycles
 floorplan and scan targets     pass, 0 failed
 reserved M7 groups             pass, 10 groups open in the LEF
 LEF against release 1.0        pass, byte-identical
-timing views, FF               pass, within 3.13 ps
-timing views, SS               fail, ``sts_*`` setup +6.24 ps (6 ps allowed)
+timing views, SS and FF        pass, within 5.72 and 2.51 ps
 =============================  ==========================================================
-
-The first views check read 108 to 114 ps on ``in_*`` and ``out_*`` setup,
-which was the views side's own ``clk`` period of 941.176 ps. With the period
-taken from the constraints, the SS side reads::
-
-  out_*        setup     165.71    139.32      +26.39   +20.60      +5.78
-  sts_*        setup    4827.17   4809.24      +17.93   +11.69      +6.24
-  in_*         hold       62.84     57.39       +5.45   +11.05      -5.60
-  VIEWS SS FAIL: sts_* setup differs from the block by +17.93 ps, +6.24 ps beyond the derate's share
-
-``make views-parts`` on the grade takes the SS remainders apart (ps):
-
-=============  =========  ==========  =====  =====  =====
-group          remainder  from mean   clock  data   rest
-=============  =========  ==========  =====  =====  =====
-``sts_*`` set  +6.24      -           +5.10  0.00   +1.15
-``out_*`` set  +5.78      -           +5.43  0.00   +0.36
-``in_*`` hold  -5.60      -           +5.43  -10.90 -0.12
-=============  =========  ==========  =====  =====  =====
-
-The clock part, the model's ideal clock edge at the pins, is the same as in
-both releases (+5.13 ps on ``sts_*`` setup in release 1.0). The rest, model
-against block with ideal ports, is 1.15 ps on ``sts_*`` setup, against
-0.51 ps in release 1.0. The status outputs' delay tables are nearly linear
-around 10 fF (3.26 and 3.20 ps/fF on either side), so the table does not
-cause it. With ideal ports, ``sts_lock``'s path is a flop, an inverter and
-the port buffer (``BUFx2_ASAP7_75t_R``), and the two sides read::
-
-  block  output293/Y  10.58 fF  slew 85.20  +57.84  219.02
-         sts_lock               slew 85.40   +2.40  221.42
-  views  u_cowslip_tr/sts_lock  10.58 fF  slew 80.02  220.48
-
-The model reaches the pin 0.94 ps earlier and with a 5.4 ps faster edge, so
-it follows the RC of the wire from the port buffer to the pin only in part.
-The grade's two status buffers stand 5.2 and 12.2 um from their pins,
-against 2.5 and 3.2 um in release 1.0, placed at 941 ps instead of
-833 ps. Across all ports the distances are alike (outputs: median 2.7 um
-in both, at most 21.0 um in the grade and 15.9 um in release 1.0), so the
-status outputs are the worst group by the place of two buffers.
-
-Two further models were written from the grade's database in a scratch
-folder and checked at SS. One was characterized with a 17.5 ps transition on
-``clk`` and ``pclk``, what the specified driver gives at these pins (14.1 to
-19.4 ps measured at SS). It brought ``sts_*`` setup to +2.11 ps and ``out_*``
-setup to +1.46 ps, but moved ``in_*`` hold to -9.92 ps. The other added a
-9.5 ps transition on the data inputs (9.1 ps measured on ``in_xi[0]``) and
-left ``in_*`` hold at -6.61 ps with every other group within 2.2 ps. A
-model scalar at its pins can follow the driver's edge either at the clock
-or at the data checks, not both, so neither model was kept. A third
-attempt follows from the path above: the status port buffers held at their
-pins in placement, or a stronger port driver, which would shorten the wire
-or the edge that the model follows only in part. Either needs a new
-placement or a round of routed repair on the grade, and was not run here, so
-the miss stands in ``signoff/pending`` with its figure and cause.
 
 Still open
 ----------
 
-- The views check at SS (above).
-- A fresh-clone ``make signoff`` of all three configurations and the
-  grade's release run.
-- The incremental routes inside g-trial-2's own global-route stage print
-  no congestion table (its script is unchanged). The route stage's full
-  global route of the same placement and both of its incremental routes
-  show no overflow.
+- A fresh-clone ``make signoff`` of all three configurations at the final
+  scripts. Run clean-5 (commit ``abb2c8f``) built both releases byte-identical
+  to clean-4 in DEF, netlists, LEFs and Liberty and SDC views, with SIGNOFF
+  PASS for each and every own check passing; it was stopped once it began
+  the grade, since ``6347cca`` changed the grade's placement after it
+  started. The release placement script changed since only by the grade's
+  setting, which the releases leave unset.
+- The incremental routes inside the trial's own global-route stage print no
+  congestion table (its script is unchanged). The route stage's full global
+  route of the same placement and both of its incremental routes show no
+  overflow.

@@ -31,6 +31,9 @@ g-route-2   74a8d15  routed           +19.5     0         +6.7 FF    0         0
 rebuild-1   74a8d15  views            +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
 g-sign-1    74a8d15  FAIL: record     +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
 g-sign-2    74a8d15  SIGNOFF PASS     +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
+clean-5     abb2c8f  stopped          +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
+g-route-3   6347cca  routed           +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+g-sign-3    0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
 ==========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -69,3 +72,10 @@ g-sign-1 and g-sign-2 are sign-off runs on it, the second with
 routed repair, views and release 1.1's views with the scripts of ``74a8d15``
 in the build folder of this machine, and its route and routed-repair databases, DEF, netlists, LEFs,
 Liberty and SDC views came out byte-identical to clean-4's.
+clean-5 ran ``make signoff THREADS=8`` in a fresh clone of ``abb2c8f``: both
+releases came out byte-identical to clean-4 in DEF, netlists, LEFs and
+Liberty and SDC views, with SIGNOFF PASS for each and every own check
+passing (its row gives release 1.1). It was stopped when it began the grade,
+since the port-buffer change of ``6347cca`` had by then replaced the grade's
+placement. g-route-3 rebuilt the grade from placement with that change, and
+g-sign-3 is its sign-off run with ``--record`` (*Speed grade closure*).

@@ -99,52 +99,55 @@ Release 2.0 adds the 1.2 GHz speed grade, the level `cowslip_tr_1200`:
 release 1.1's function at a `clk` period of 833.333 ps (2.4 GBd) inside
 release 1.0's footprint and pins (*Speed grade 1.2 GHz* in
 `doc/speed_grade.rst`). Releases 1.0 and 1.1 stay as they are. `make grade`
-places release 1.1's synthesized netlist on release 1.0's core, repairs it
-after the tree and on global route in LVT first and SLVT second
-(`runs/grade_trials.rst`), and routes it through the release's route,
-routed-repair and final scripts (`runs/grade_closure.rst`). Its database and
-views are under `build/cowslip_tr_1200/`, and its LEF is byte-identical to
-release 1.0's, so a chip takes either grade in the same place. The
-integration notes give what changes for the integrator.
+places release 1.1's synthesized netlist on release 1.0's core with every
+port buffer at its pin, repairs it after the tree and on global route in LVT
+first and SLVT second (`runs/grade_trials.rst`), and routes it through the
+release's route, routed-repair and final scripts (`runs/grade_closure.rst`).
+Its database and views are under `build/cowslip_tr_1200/`, and its LEF is
+byte-identical to release 1.0's, so a chip takes either grade in the same
+place. The integration notes give what changes for the integrator.
 
-The grade is signed off by the command: `signoff run
+The grade is signed off by the command and its own checks: `signoff run
 signoff/cowslip_tr_1200.toml` gave SIGNOFF PASS on the layout of run
-g-route-2 (commit `74a8d15`, sign-off run g-sign-2, figures recorded at
-commit `abb2c8f`), and every own check passed on its final database but one.
-The timing views agree with the block within 6 ps at FF, and at SS in every
-port group but the status outputs, whose setup reads 6.24 ps optimistic
-against the 6 ps that the check allows. That miss is listed in
-`signoff/pending` with its cause (*Speed grade closure*). The grade has no
-fresh-clone `make signoff` run and no release run (`--release`) yet.
+g-route-3 (commit `6347cca`, sign-off run g-sign-3, figures recorded at
+commit `0a2a6b9`), and every own check passed on its final database and
+views (run g-checks-2). `signoff/pending` is empty. The figures below come
+from those runs.
 
-| 1.2 GHz target | required | measured (g-route-2, g-sign-2) | source |
+| 1.2 GHz target | required | measured (g-route-3, g-sign-3) | source |
 |---|---|---|---|
 | throughput, valid samples per polarization per cycle | >= 3.999 | 3.9992 at 834 ps | bench `workload` |
 | input to output and loop latency | <= 7 and <= 20 cycles | 7 and 20, RTL and gate level | bench `workload` |
-| setup slack, func, SS / TT / FF | >= 0 | +19.5 / +246.6 / +286.8 ps (TNS 0) | sign-off |
-| hold slack, func, SS / TT / FF | >= 0 | +35.3 / +17.6 / +6.7 ps | sign-off |
-| setup / hold slack, shift, SS / FF | >= 0 | +548.5 / +6.7 ps | sign-off |
-| port budgets, `in_*` / `out_*` | 375 / 425 ps | met, worst output setup +156.7 ps | sign-off |
+| setup slack, func, SS / TT / FF | >= 0 | +22.2 / +227.2 / +270.0 ps (TNS 0) | sign-off |
+| hold slack, func, SS / TT / FF | >= 0 | +35.0 / +16.8 / +6.2 ps | sign-off |
+| setup / hold slack, shift, SS / FF | >= 0 | +547.3 / +6.2 ps | sign-off |
+| port budgets, `in_*` / `out_*` | 375 / 425 ps | met, worst output setup +152.3 ps | sign-off |
 | port registers about the mean clock arrival | <= 41.7 ps | 29.5 ps at SS | sign-off |
 | ports, pins, pin order, outline of release 1.0 | kept | 0 changes each | sign-off, frozen |
 | LEF | equal to release 1.0's | byte-identical | own check |
-| clock transition on every tree pin, SS / TT / FF | <= 80 ps | 67.3 / 64.3 / 64.4 ps | own check |
+| clock transition on every tree pin, SS / TT / FF | <= 80 ps | 68.6 / 65.6 / 65.7 ps | own check |
 | router violations, DRC, LVS | 0, clean, clean | 0, 0 (40 of 200 windows), pass | sign-off |
 | global-route overflow, incremental routes | 0 | 0 after each repair | route stage |
-| SLVT share | <= 32% | 3.78% (loop filter 17.1%, detector 8.3%) | own check |
+| SLVT share | <= 32% | 3.90% (loop filter 16.7%, detector 9.3%) | own check |
 | broadcast fanout through buffers | <= 24 loads | 15 | own check |
 | static IR drop, 3 mW per SRAM | <= 3% per rail | 1.25% VDD, 1.30% VSS (estimate) | sign-off |
 | power, workload at 1.2 GHz | | 80.4 mW (estimate, typical-only SRAM) | sign-off |
-| cells | | 62,420 synthesized, 70,631 placed, 1,791 hold buffers | sign-off, own report |
-| equivalence with release 1.1's RTL | pass | pass (1,136 of 15,961 points on random cycles) | sign-off |
+| cells | | 62,420 synthesized, 70,589 placed, 1,797 hold buffers | sign-off, own report |
+| equivalence with release 1.1's RTL | pass | pass (1,137 of 15,961 points on random cycles) | sign-off |
 | coverage, mutants | 90%; 85% and 70% | 100%, 100%; 100%, 100% | sign-off |
 | scan shift, four-state | pass | 8 chains in 2,696 shift cycles; no unknown output | own check |
-| timing views against the block | within 6 ps | FF within 3.13 ps; SS 6.24 ps on `sts_*` setup (open) | own check |
+| timing views against the block | within 6 ps | 5.72 ps at SS, 2.51 ps at FF | own check |
 
-Closed: routing, routed timing in both modes at SS, TT and FF, the views,
-sign-off by the command and the own checks other than the views' at SS.
-Open: the views check at SS, a fresh-clone `make signoff` of all three
-configurations and the grade's release run.
+The first routed layout, g-route-2, also passed sign-off, but its timing
+views read 6.24 ps optimistic on the status outputs at SS, because its
+placement had left their port buffers 5 to 12 um from the pins. The grade's
+placement now holds every port buffer at its pin (*Speed grade closure*).
+
+Open: a fresh-clone `make signoff` of all three configurations at these
+scripts. Run clean-5 (commit `abb2c8f`, before the port-buffer change) built
+both releases in a fresh clone, byte-identical to clean-4 in DEF, netlists,
+LEFs and Liberty and SDC views, with SIGNOFF PASS for each and every own
+check passing, and was stopped when it reached the grade.
 
 ## Deliverables
 
@@ -188,20 +191,13 @@ configurations and the grade's release run.
   349 ps after a `clk` edge only; the generator checks that every delay from
   295 to 349 ps gives the same outcome. The grade's gate-level bench ran at
   the same 834 ps.
-- The 1.2 GHz grade's views read 6.24 ps better than the block at SS on
-  `sts_*` setup, the derate's share aside, over the own check's 6 ps. The
-  model's ideal clock edge gives 5.10 ps of it, as in both releases, and
-  1.15 ps remain between model and block with ideal ports (0.51 ps in
-  release 1.0), from the wire between the two status port buffers and their
-  pins, which stand 5.2 and 12.2 um apart (2.5 and 3.2 um in release 1.0).
-  Characterizing the model at the specified driver's transitions moved the
-  miss to `in_*` hold (-6.61 ps at best), so the views were kept and the
-  miss is listed (*Speed grade closure*). Holding those buffers at their
-  pins is the next attempt.
-- The grade's 1,791 hold buffers (130.6 um2) sit mostly on scan paths that
-  cross between clock-gate branches (1,228) and on the sample inputs, which
-  have no minimum input delay (400). The tree's skew at SS is 51.7 ps,
+- The grade's 1,797 hold buffers (131.0 um2) sit mostly on scan paths that
+  cross between clock-gate branches (1,229) and on the sample inputs, which
+  have no minimum input delay (402). The tree's skew at SS is 51.7 ps,
   against 40.9 ps in release 1.1.
+- The grade's timing views are within 5.72 ps of the block at SS against
+  the own check's 6 ps (`out_*` setup), as close as the releases' 5.77 ps,
+  since 5.43 ps of it is the model's ideal clock edge.
 - The testbench places configuration loads in mid-traffic with ideal clocks,
   where a load always takes the fourth `clk` edge after the request leaves.
   The fifth edge that the synchronizer can give in silicon is not simulated.
