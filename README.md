@@ -167,6 +167,8 @@ check passing, and was stopped when it reached the grade.
 | release 1.1: GDS, LEF, Liberty (SS, FF, each with an early view), netlist, SPEF, SDC | `build/cowslip_tr_eco1/views/` | `make eco` |
 | 1.2 GHz grade: release 1.1's sources and cases at 834 ps, release 1.0's cases at 834 ps | `build/cowslip_tr_1200/{source,release}/` | `make grade-source` |
 | 1.2 GHz grade: trial layout to global route | `build/cowslip_tr_1200/` | `make grade-trial` |
+| 1.2 GHz grade: routed database, DEF, netlist, GDS, stage tables, hold buffer report | `build/cowslip_tr_1200/{route,eco,final}/` | `make grade` |
+| 1.2 GHz grade: GDS, LEF, Liberty (SS, FF, each with an early view), netlist, SPEF, SDC | `build/cowslip_tr_1200/views/` | `make grade` |
 | specification, interface, integration notes, design review | `doc/` | |
 | run records | `runs/` | |
 
@@ -231,7 +233,7 @@ command, which the project requires and does not contain.
 | `make bench` | the testbench through `signoff` |
 | `make final` | every stage to the routed database, its netlist and GDS (`make route-repair` is release 1.0's repair round) |
 | `make views` | GDS, LEF, Liberty for SS and FF, netlist, SPEF and SDC, and the LEF check of the reserved M7 groups |
-| `make signoff` | both releases from a clean checkout, the `signoff` command on each, and the own checks on each final database and its views |
+| `make signoff` | both releases and the 1.2 GHz grade from a clean checkout, the `signoff` command on each, and the own checks on each final database and its views |
 | `make eco` | release 1.1: the patched copy, its synthesis, the change on release 1.0's final database, and its views |
 | `make eco-bench` | release 1.1's bench through `signoff` |
 | `make eco-checks` | the own checks on release 1.1's final database and views, and the comparison of its LEF with release 1.0's |
@@ -241,13 +243,16 @@ command, which the project requires and does not contain.
 | `make grade-bench` | the 1.2 GHz grade's bench through `signoff` at 834 ps |
 | `make grade-trial` | the 1.2 GHz grade's trial layout: scan, floorplan from release 1.0's core, placement, tree, repair, global route, with stage slack and SLVT share by unit |
 | `make grade-early` | sign-off's early checks on the grade's synthesized netlist |
+| `make grade` | the 1.2 GHz grade to its final database and views: the trial's stages, then route, routed repair and final through the release's scripts |
+| `make grade-checks` | the own checks on the grade's final database and views, and the comparison of its LEF with release 1.0's |
 
 `.ci/run` installs what the checks need and calls `make ci`, which took 20
 minutes in a fresh clone of commit `beedee5` with an empty HOME (11 passed,
 0 failed). Stages are redone when the content of their inputs
 changes. `THREADS` (default 8) pins the thread count. A release is
-`make signoff` followed by `signoff run signoff/cowslip_tr.toml --release`
-and `signoff run signoff/cowslip_tr_eco1.toml --release`. CI runs release
+`make signoff` followed by `signoff run signoff/cowslip_tr.toml --release`,
+`signoff run signoff/cowslip_tr_eco1.toml --release` and `signoff run
+signoff/cowslip_tr_1200.toml --release`. CI runs release
 1.1's and the 1.2 GHz grade's bench, coverage and mutants beside release
 1.0's, and the grade's early checks. The bench clock and the reset trials
 follow the `clk` period of the design file.
