@@ -346,6 +346,14 @@ LEF against release 1.0        pass, byte-identical
 timing views, SS and FF        pass, within 5.72 and 2.51 ps
 =============================  ==========================================================
 
+Release run
+-----------
+
+Run rel-2.0 (``signoff run signoff/cowslip_tr_1200.toml --release -j 6`` on
+g-route-3's build at commit ``1926853``) gave
+``SIGNOFF PASS cowslip_tr_1200: 31 passed``, with ``record`` comparing all
+18 recorded figures equal and nothing open in ``signoff/pending``.
+
 Still open
 ----------
 

@@ -34,6 +34,7 @@ g-sign-2    74a8d15  SIGNOFF PASS     +19.5     0         +6.7 FF    0         0
 clean-5     abb2c8f  stopped          +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
 g-route-3   6347cca  routed           +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
 g-sign-3    0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+rel-2.0     1926853  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
 ==========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -79,3 +80,5 @@ passing (its row gives release 1.1). It was stopped when it began the grade,
 since the port-buffer change of ``6347cca`` had by then replaced the grade's
 placement. g-route-3 rebuilt the grade from placement with that change, and
 g-sign-3 is its sign-off run with ``--record`` (*Speed grade closure*).
+rel-2.0 is ``signoff run signoff/cowslip_tr_1200.toml --release`` on
+g-route-3's build, with nothing open and the recorded figures equal.

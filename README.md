@@ -27,7 +27,7 @@ their date records. The release runs on clean-4's build at commit
 `feafcbe` (`signoff run signoff/cowslip_tr_eco1.toml --release` and the same
 for `signoff/cowslip_tr.toml`, run rel-1.1b) gave SIGNOFF PASS for both
 releases, with the planted faults caught and the records equal; the only
-open row in `signoff/pending` is the 1.2 GHz grade's. Since clean-3, the timing views'
+open row in `signoff/pending` then was the 1.2 GHz grade's. Since clean-3, the timing views'
 own check compares like with like within 6 ps, and each corner's Liberty
 view has an early view beside it for hold (`runs/views_check.rst`). The
 figures below come from run eco-1, to which both clean runs are equal
@@ -111,8 +111,10 @@ The grade is signed off by the command and its own checks: `signoff run
 signoff/cowslip_tr_1200.toml` gave SIGNOFF PASS on the layout of run
 g-route-3 (commit `6347cca`, sign-off run g-sign-3, figures recorded at
 commit `0a2a6b9`), and every own check passed on its final database and
-views (run g-checks-2). `signoff/pending` is empty. The figures below come
-from those runs.
+views (run g-checks-2). `signoff/pending` is empty, and the release run
+`signoff run signoff/cowslip_tr_1200.toml --release` gave SIGNOFF PASS on the
+same build with the recorded figures equal (run rel-2.0, commit `1926853`).
+The figures below come from those runs.
 
 | 1.2 GHz target | required | measured (g-route-3, g-sign-3) | source |
 |---|---|---|---|
