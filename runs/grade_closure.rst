@@ -272,18 +272,18 @@ buffers would meet hold if the launch and capture clocks arrived together,
 and as a short path otherwise. Skew is the capture clock's arrival less the
 launch clock's, less the reconvergence credit (ps below).
 
-===========================  =======  =========  ========  ========  ====  =====
-class and unit               buffers  endpoints  skew med  skew max  skew  short
-===========================  =======  =========  ========  ========  ====  =====
-scan, ``u_farrow``           594      514        9.4       38.4      512   2
-scan, ``u_nco``              181      150        11.8      33.4      150   0
-scan, ``u_input``            131      85         19.5      33.3      85    0
-scan, other units            323      299        5.0-14.1  12.8-36.0 299   0
-functional, ``u_input``      402      170        12.0      33.0      102   68
-functional, ``u_farrow``     116      178        11.3      38.0      178   0
-functional, other units      47       83         10.5-14.2 14.5-19.2 83    0
-all                          1,797    1,573                          1,409 70
-===========================  =======  =========  ========  ========  ====  =====
+========================  =======  =========  =========  =========  =====  =====
+class and unit            buffers  endpoints  skew med   skew max   skew   short
+========================  =======  =========  =========  =========  =====  =====
+scan, ``u_farrow``        594      514        9.4        38.4       512    2
+scan, ``u_nco``           181      150        11.8       33.4       150    0
+scan, ``u_input``         131      85         19.5       33.3       85     0
+scan, other units         323      299        5.0-14.1   12.8-36.0  299    0
+functional, ``u_input``   402      170        12.0       33.0       102    68
+functional, ``u_farrow``  116      178        11.3       38.0       178    0
+functional, other units   47       83         10.5-14.2  14.5-19.2  83     0
+all                       1,797    1,573                            1,409  70
+========================  =======  =========  =========  =========  =====  =====
 
 The 1,797 buffers (all ``BUFx2_ASAP7_75t_R``, 131.0 um2) compare with 611 in
 g-trial-1, 1,768 in g-trial-2 and 1,791 in g-route-2. Two thirds (1,229)
