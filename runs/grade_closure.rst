@@ -363,7 +363,8 @@ Still open
   PASS for each and every own check passing; it was stopped once it began
   the grade, since ``6347cca`` changed the grade's placement after it
   started. The release placement script changed since only by the grade's
-  setting, which the releases leave unset.
+  setting, which the releases leave unset, and release 1.0's placement
+  database rerun with it is byte-identical to clean-4's (run rebuild-2).
 - The incremental routes inside the trial's own global-route stage print no
   congestion table (its script is unchanged). The route stage's full global
   route of the same placement and both of its incremental routes show no

@@ -82,3 +82,6 @@ placement. g-route-3 rebuilt the grade from placement with that change, and
 g-sign-3 is its sign-off run with ``--record`` (*Speed grade closure*).
 rel-2.0 is ``signoff run signoff/cowslip_tr_1200.toml --release`` on
 g-route-3's build, with nothing open and the recorded figures equal.
+rebuild-2 reran release 1.0's placement stage with the script of
+``6347cca`` in the build folder of this machine; its database is
+byte-identical to clean-4's, so the stages after it keep their inputs.

@@ -149,7 +149,10 @@ Open: a fresh-clone `make signoff` of all three configurations at these
 scripts. Run clean-5 (commit `abb2c8f`, before the port-buffer change) built
 both releases in a fresh clone, byte-identical to clean-4 in DEF, netlists,
 LEFs and Liberty and SDC views, with SIGNOFF PASS for each and every own
-check passing, and was stopped when it reached the grade.
+check passing, and was stopped when it reached the grade. The release
+placement stage, whose script gained the grade's setting after clean-5, was
+rerun with it (run rebuild-2) and its database is byte-identical to
+clean-4's.
 
 ## Deliverables
 
@@ -248,8 +251,8 @@ command, which the project requires and does not contain.
 | `make grade` | the 1.2 GHz grade to its final database and views: the trial's stages, then route, routed repair and final through the release's scripts |
 | `make grade-checks` | the own checks on the grade's final database and views, and the comparison of its LEF with release 1.0's |
 
-`.ci/run` installs what the checks need and calls `make ci`, which took 20
-minutes in a fresh clone of commit `beedee5` with an empty HOME (11 passed,
+`.ci/run` installs what the checks need and calls `make ci`, which took 16
+minutes in a fresh clone of commit `edc0ba9` with an empty HOME (11 passed,
 0 failed). Stages are redone when the content of their inputs
 changes. `THREADS` (default 8) pins the thread count. A release is
 `make signoff` followed by `signoff run signoff/cowslip_tr.toml --release`,
