@@ -35,6 +35,7 @@ clean-5     abb2c8f  stopped          +33.2     0         +7.9 FF    0         0
 g-route-3   6347cca  routed           +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
 g-sign-3    0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
 rel-2.0     1926853  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+rebuild-2   6347cca  placement        n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
 ==========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
