@@ -354,11 +354,24 @@ g-route-3's build at commit ``1926853``) gave
 ``SIGNOFF PASS cowslip_tr_1200: 31 passed``, with ``record`` comparing all
 18 recorded figures equal and nothing open in ``signoff/pending``.
 
+Fresh clone
+-----------
+
+Run clean-7 repeated the grade in a fresh clone of ``0a2a6b9``:
+``make grade THREADS=8`` (67 minutes, release 1.0's synthesis, scan and
+floorplan and release 1.1's synthesis included), then sign-off and
+``make grade-checks``. Release 1.0's final database and LEF, which the
+frozen comparison and the LEF check read, were copied from clean-5's build.
+The grade's databases, DEF, netlists, LEF, Liberty and SDC views are
+byte-identical to g-route-3's, sign-off gave ``SIGNOFF PASS cowslip_tr_1200:
+31 passed`` with the recorded figures equal, and every own check passed.
+
 Still open
 ----------
 
-- A fresh-clone ``make signoff`` of all three configurations at the final
-  scripts. Run clean-5 (commit ``abb2c8f``) built both releases byte-identical
+- One fresh-clone ``make signoff`` of all three configurations at the final
+  scripts (about three and a half hours). Run clean-7 covers the grade and
+  run clean-5 (commit ``abb2c8f``) built both releases byte-identical
   to clean-4 in DEF, netlists, LEFs and Liberty and SDC views, with SIGNOFF
   PASS for each and every own check passing; it was stopped once it began
   the grade, since ``6347cca`` changed the grade's placement after it

@@ -36,6 +36,7 @@ g-route-3   6347cca  routed           +22.2     0         +6.2 FF    0         0
 g-sign-3    0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
 rel-2.0     1926853  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
 rebuild-2   6347cca  placement        n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
+clean-7     0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
 ==========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -86,3 +87,9 @@ g-route-3's build, with nothing open and the recorded figures equal.
 rebuild-2 reran release 1.0's placement stage with the script of
 ``6347cca`` in the build folder of this machine; its database is
 byte-identical to clean-4's, so the stages after it keep their inputs.
+clean-7 ran ``make grade THREADS=8`` (67 minutes), the grade's sign-off and
+``make grade-checks`` in a fresh clone of ``0a2a6b9``, with release 1.0's
+final database and LEF copied from clean-5's build for the frozen and LEF
+comparisons. The grade's databases, DEF, netlists, LEF, Liberty and SDC
+views came out byte-identical to g-route-3's, sign-off gave SIGNOFF PASS with
+the recorded figures equal, and every own check passed.

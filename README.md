@@ -145,7 +145,11 @@ views read 6.24 ps optimistic on the status outputs at SS, because its
 placement had left their port buffers 5 to 12 um from the pins. The grade's
 placement now holds every port buffer at its pin (*Speed grade closure*).
 
-Open: a fresh-clone `make signoff` of all three configurations at these
+A fresh clone of commit `0a2a6b9` built the grade by `make grade` byte-identical
+to g-route-3 in databases, DEF, netlists, LEF and views, and gave SIGNOFF
+PASS and every own check passing (run clean-7).
+
+Open: one fresh-clone `make signoff` of all three configurations at these
 scripts. Run clean-5 (commit `abb2c8f`, before the port-buffer change) built
 both releases in a fresh clone, byte-identical to clean-4 in DEF, netlists,
 LEFs and Liberty and SDC views, with SIGNOFF PASS for each and every own
