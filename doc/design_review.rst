@@ -225,7 +225,8 @@ for the 1.2 GHz speed grade.
        are made at 834 ps.
      - bench of ``cowslip_tr_1200`` at 834 ps (``sweep_core``, ``sweep_apb``,
        ``release``), its coverage and mutants, the case comparison at 942 ps,
-       runs g-bench and g-sign-3 (bench and gate-level bench at 834 ps), CI
+       runs g-bench, g-sign-3 and clean-8 (bench and gate-level bench at
+       834 ps), CI
    * - DR-25
      - The SLVT cap has no margin by estimate, and moving logic between
        stages cannot close the loop stages, since a chain's total slack stays.
@@ -236,7 +237,8 @@ for the 1.2 GHz speed grade.
      - runs g-trial-1 and g-trial-2 (*Speed grade trials*): every stage
        within 3 ps at global route with 3.7% SLVT; runs g-route-3 and
        g-sign-3 (*Speed grade closure*): every stage met after routing,
-       +22.2 ps at SS, with 3.90% SLVT
+       +22.2 ps at SS, with 3.90% SLVT, repeated from a fresh clone in run
+       clean-8
    * - DR-26
      - The floorplan script sizes the core from the netlist, so a netlist
        0.96% larger moves the die over the locked area and every pin.
@@ -246,8 +248,8 @@ for the 1.2 GHz speed grade.
      - the grade's floorplan record in run g-trial-1 (die 190.08 x
        95.04 um, pins and SRAMs as release 1.0); the ``[frozen]`` table of
        ports, pins, pin order and outline against release 1.0's final
-       database, passed in run g-sign-3 on the grade's final database, whose
-       LEF is byte-identical to release 1.0's
+       database, passed in runs g-sign-3 and clean-8 on the grade's final
+       database, whose LEF is byte-identical to release 1.0's
    * - DR-27
      - Port budgets scaled with the period would hand 43 ps and 49 ps of the
        neighbours' time to the block.
@@ -255,4 +257,4 @@ for the 1.2 GHz speed grade.
      - The grade's limits keep the requirements' 375 ps and 425 ps.
      - sign-off's port budgets of ``cowslip_tr_1200`` (early run on the
        synthesized netlist in CI, the trial's ``in_*`` and ``out_*`` stages,
-       and the routed layout in run g-sign-3)
+       and the routed layout in runs g-sign-3 and clean-8)

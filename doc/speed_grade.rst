@@ -91,4 +91,6 @@ setup with +22.2 ps at SS and hold with +6.2 ps at FF, so the routed repair
 stage changes nothing. The final database has 3.90% SLVT cells and 1,797
 LVT hold buffers (run g-route-3, *Speed grade closure*). ``make signoff``
 builds and signs off the grade after both releases, and ``make
-grade-checks`` runs the own checks on its final database and views.
+grade-checks`` runs the own checks on its final database and views. One
+``make signoff`` in a fresh clone built all three configurations with SIGNOFF
+PASS and every own check passing for each (run clean-8).

@@ -366,18 +366,45 @@ The grade's databases, DEF, netlists, LEF, Liberty and SDC views are
 byte-identical to g-route-3's, sign-off gave ``SIGNOFF PASS cowslip_tr_1200:
 31 passed`` with the recorded figures equal, and every own check passed.
 
+All three configurations from a fresh clone
+-------------------------------------------
+
+Run clean-8 ran ``make signoff THREADS=8`` in a fresh clone of ``520b387``
+with an empty build folder. It built release 1.0, release 1.1 and the grade,
+signed off each and ran each one's own checks in 3 hours 17 minutes, and
+ended without an error:
+
+=============================  ==========================================================
+configuration                  result
+=============================  ==========================================================
+release 1.0                    ``SIGNOFF PASS cowslip_tr: 30 passed``; every own check passed
+release 1.1                    ``SIGNOFF PASS cowslip_tr_eco1: 31 passed``; every own check
+                               passed, its LEF equal to release 1.0's
+the grade                      ``SIGNOFF PASS cowslip_tr_1200: 31 passed``; every own check
+                               passed, its LEF equal to release 1.0's
+=============================  ==========================================================
+
+Both releases' DEF, netlists, databases, LEFs and Liberty and SDC views are
+byte-identical to clean-4's, and the grade's databases from placement to the
+final one, DEF, netlists, LEF and Liberty and SDC views to g-route-3's. The
+SPEF files differ from the references only in their ``*DATE`` line, and the
+GDS files only in their date records. Each configuration's sign-off figures
+equal the reference run's in all but the RTL simulation time (96 of 97 for
+release 1.0, 101 of 102 for release 1.1 and for the grade).
+
+On clean-8's build, run rel-2.0b (``signoff run signoff/cowslip_tr_1200.toml
+--release -j 8``) gave ``SIGNOFF PASS cowslip_tr_1200: 31 passed`` with
+``record`` comparing all 18 recorded figures equal and nothing open, and
+``signoff run signoff/cowslip_tr_eco1.toml --release -j 7`` gave
+``SIGNOFF PASS cowslip_tr_eco1: 31 passed`` with its 18 recorded figures
+equal. After it, ``signoff run signoff/cowslip_tr.toml --release -j 7`` gave
+``SIGNOFF PASS cowslip_tr: 30 passed`` with its 18 recorded figures equal.
+The grade's and release 1.1's release runs took 24 minutes each side by side,
+and release 1.0's 22 minutes after them.
+
 Still open
 ----------
 
-- One fresh-clone ``make signoff`` of all three configurations at the final
-  scripts (about three and a half hours). Run clean-7 covers the grade and
-  run clean-5 (commit ``abb2c8f``) built both releases byte-identical
-  to clean-4 in DEF, netlists, LEFs and Liberty and SDC views, with SIGNOFF
-  PASS for each and every own check passing; it was stopped once it began
-  the grade, since ``6347cca`` changed the grade's placement after it
-  started. The release placement script changed since only by the grade's
-  setting, which the releases leave unset, and release 1.0's placement
-  database rerun with it is byte-identical to clean-4's (run rebuild-2).
 - The incremental routes inside the trial's own global-route stage print no
   congestion table (its script is unchanged). The route stage's full global
   route of the same placement and both of its incremental routes show no

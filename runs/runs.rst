@@ -37,6 +37,8 @@ g-sign-3    0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0
 rel-2.0     1926853  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
 rebuild-2   6347cca  placement        n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
 clean-7     0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+clean-8     520b387  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+rel-2.0b    520b387  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
 ==========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -93,3 +95,17 @@ final database and LEF copied from clean-5's build for the frozen and LEF
 comparisons. The grade's databases, DEF, netlists, LEF, Liberty and SDC
 views came out byte-identical to g-route-3's, sign-off gave SIGNOFF PASS with
 the recorded figures equal, and every own check passed.
+clean-8 ran ``make signoff THREADS=8`` in a fresh clone of ``520b387`` with
+an empty build folder: all three configurations in 3 hours 17 minutes, ending
+without an error. Release 1.0 (30 passed), release 1.1 (31 passed) and the
+grade (31 passed) each gave SIGNOFF PASS, and every own check of each passed.
+Both releases' DEF, netlists, databases, LEFs and Liberty and SDC views are
+byte-identical to clean-4's, and the grade's databases from placement on,
+DEF, netlists, LEF and Liberty and SDC views to g-route-3's; SPEF files
+differ only in their date line and GDS files only in their date records.
+The sign-off figures equal the reference runs' (clean-4, and clean-7 and
+g-sign-3 for the grade) in all but the RTL simulation time: 96 of 97 for
+release 1.0, 101 of 102 for release 1.1 and for the grade.
+rel-2.0b is ``signoff run signoff/cowslip_tr_1200.toml --release`` on
+clean-8's build (its row gives the grade); the same build's release runs of
+release 1.0 and release 1.1 are in *Speed grade closure*.

@@ -149,14 +149,20 @@ A fresh clone of commit `0a2a6b9` built the grade by `make grade` byte-identical
 to g-route-3 in databases, DEF, netlists, LEF and views, and gave SIGNOFF
 PASS and every own check passing (run clean-7).
 
-Open: one fresh-clone `make signoff` of all three configurations at these
-scripts. Run clean-5 (commit `abb2c8f`, before the port-buffer change) built
-both releases in a fresh clone, byte-identical to clean-4 in DEF, netlists,
-LEFs and Liberty and SDC views, with SIGNOFF PASS for each and every own
-check passing, and was stopped when it reached the grade. The release
-placement stage, whose script gained the grade's setting after clean-5, was
-rerun with it (run rebuild-2) and its database is byte-identical to
-clean-4's.
+A fresh clone of commit `520b387` built all three configurations by one
+`make signoff THREADS=8` (3 hours 17 minutes, run clean-8): releases 1.0 and
+1.1 byte-identical to clean-4 in DEF, netlists, LEFs and Liberty and SDC
+views, the grade byte-identical to g-route-3, SIGNOFF PASS for each, and
+every own check passing. `signoff run signoff/cowslip_tr_1200.toml
+--release` on that build gave SIGNOFF PASS with the recorded figures equal
+and nothing open (run rel-2.0b).
+
+Open for the grade (*Speed grade closure*, "Still open"): the incremental
+routes inside the trial's own global-route stage print no congestion table;
+the route stage's full and incremental routes of the same placement show no
+overflow. The views check passes with little room: `out_*` setup at SS
+agrees with the block to 5.72 ps against the 6 ps allowed, 5.43 ps of it the
+model's ideal clock edge.
 
 ## Deliverables
 
@@ -257,7 +263,7 @@ command, which the project requires and does not contain.
 
 `.ci/run` installs what the checks need and calls `make ci`, which took 16
 minutes in a fresh clone of commit `edc0ba9` with an empty HOME (11 passed,
-0 failed). Stages are redone when the content of their inputs
+0 failed), and passed in 15.6 minutes on commit `520b387`. Stages are redone when the content of their inputs
 changes. `THREADS` (default 8) pins the thread count. A release is
 `make signoff` followed by `signoff run signoff/cowslip_tr.toml --release`,
 `signoff run signoff/cowslip_tr_eco1.toml --release` and `signoff run
