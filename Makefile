@@ -24,6 +24,7 @@ include flow/checks.mk
 include flow/eco1.mk
 include flow/grade.mk
 include flow/grade_trial.mk
+include flow/lowpower.mk
 
 # settings that are not files, the lane count and the tool versions, go into a file that is rewritten only
 # when they change, so that they count in the stage checksum like any other input

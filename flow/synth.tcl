@@ -32,7 +32,8 @@ foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*} {
 }
 
 # design
-read_slang -G DETECTOR_LANES=$::env(DETECTOR_LANES) --top $top {*}$::env(RTL_FILES)
+# simulation assertions are not logic
+read_slang --ignore-assertions -G DETECTOR_LANES=$::env(DETECTOR_LANES) --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # coarse
