@@ -1,5 +1,5 @@
 CTS_FAST_LIBS = $(wildcard $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_*_*VT_FF_nldm_2*.lib*)
-PNR_CTS_INPUTS = $(BUILD_DIR)/stitch/cowslip_tr.odb flow/cts.tcl flow/pnr_setup.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
+PNR_CTS_INPUTS = $(BUILD_DIR)/stitch/cowslip_tr.odb flow/cts.tcl flow/scan_order.tcl flow/scan_order.py flow/pnr_setup.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
   $(PNR_PLATFORM)/setRC.tcl $(PNR_LIBS) $(CTS_FAST_LIBS)
 
 CTS_CHECK = THREADS=$(THREADS) CHECK_ODB=$(BUILD_DIR)/cts/cowslip_tr.odb $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit

@@ -153,6 +153,20 @@ foreach pin [loads_of [get_nets clk]] {
   }
 }
 
+# bank gates off the tree
+# a gate that clocks a macro pin hangs from an early tap beside its macro instead of sitting under a tap, so
+# that the macro keeps its early clock
+set macro_gate_pins {}
+foreach pin [loads_of [get_nets clk]] {
+  if {[is_gate $pin]} {
+    set loads [loads_of [output_of [get_cells -of_objects $pin]]]
+    if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] ref_name] eq "fakeregfile_128x64"} {
+      lappend macro_gate_pins [get_full_name $pin]
+      [sta::sta_to_db_pin $pin] disconnect
+    }
+  }
+}
+
 # gates to their banks
 foreach pin [concat [loads_of [get_nets clk]] [loads_of [get_nets pclk]]] {
   if {[is_gate $pin]} {
@@ -242,9 +256,38 @@ foreach {side pattern offset} {west {[02].*} -1.0 east {[13].*} 1.0} {
   lappend half_buffers [insert_buffer -buffer_cell $half_cell -load_pins $pins \
     -location [list [expr {$width / 2.0 + $offset}] [expr {$height / 2.0}]] -buffer_name clk_$side -net_name clk_${side}_net]
 }
+
+# bank gates
+# ICGx1 on the 25 fF macro pin rises in about 150 ps with near 300 ps of slew, so each gate is an x5 beside its
+# pin. The half nets reach the south edge too late for the macros' early clock, and a branch from the root net
+# to the south edge delays every register, so each pair's gates hang from a buffer of their own, fed by a second
+# buffer at the clk pin.
+set macro_gate_cell ICGx5_ASAP7_75t_SL
+set bank_inputs {}
+if {[llength $macro_gate_pins] > 0} {
+  set clk_net [sta::sta_to_db_net [get_nets clk]]
+  foreach name $macro_gate_pins {
+    set pin [get_pins $name]
+    set gate [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $gate]
+    $inst swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    lassign [point [loads_of [output_of $gate]]] x y
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    [sta::sta_to_db_pin $pin] connect $clk_net
+  }
+  foreach group [cluster [lmap name $macro_gate_pins {get_pins $name}] 4 1e6] {
+    lappend bank_inputs [input_of [insert_buffer -buffer_cell $tap_cell -load_pins $group -location [centroid $group] \
+      -buffer_name clk_bank -net_name clk_bank_net]]
+  }
+}
+
 lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
 insert_buffer -buffer_cell $root_cell -load_pins [lmap buffer $half_buffers {input_of $buffer}] \
   -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 1.5}]] -buffer_name clk_root -net_name clk_root_net
+if {[llength $bank_inputs] > 0} {
+  insert_buffer -buffer_cell $half_cell -load_pins $bank_inputs \
+    -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 3.0}]] -buffer_name clk_bank_root -net_name clk_bank_root_net
+}
 
 # pclk tree
 set pclk_loads {}
@@ -295,6 +338,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
+
+# chains again from the tree's arrivals (the low-power revision)
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "arrival"} {
+  source [file dirname [info script]]/scan_order.tcl
+}
 
 tee -file $reports/tree.rpt -quiet {report_clock_skew -setup -scenes slow -digits 1}
 tee -file $reports/tree.rpt -append -quiet {report_clock_skew -hold -scenes fast -digits 1}

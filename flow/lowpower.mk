@@ -84,3 +84,28 @@ lp-checks:
 	CHECK_ODB=$(LP_FINAL_ODB) $(LP_MAKE) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-grade-lef GRADE_LEF=$(LP_BUILD)/views/cowslip_tr.lef || status=1; \
 	exit $$status
+
+# bank clock arrival, slew and enable slack at SS and FF, and hold buffers by class, at the trial's global
+# route and on the final database's extraction
+LP_CHECK = THREADS=$(THREADS) FUNC_SDC=$(GRADE_SDC) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+LP_PARASITICS = $(if $(filter groute,$*),CHECK_PARASITICS=global_route)$(if $(filter final,$*),\
+  CHECK_SPEF=$(LP_BUILD)/views/cowslip_tr_ss.spef)
+
+.PHONY: lp-trial-reports
+
+lp-trial-reports: $(LP_BUILD)/groute/bank_clocks.rpt $(LP_BUILD)/groute/hold_buffers.rpt
+
+$(LP_BUILD)/%/bank_clocks.rpt: $(LP_BUILD)/%/cowslip_tr.odb scripts/bank_clocks.tcl $(GRADE_SDC)
+	@rm -f $@.log
+	@for corner in SS FF; do \
+	  CHECK_ODB=$< CHECK_CORNER=$$corner $(LP_PARASITICS) $(LP_CHECK) scripts/bank_clocks.tcl 2>&1 \
+	    | grep -v '^\[INFO\|^\[WARNING' >> $@.log; \
+	done
+	@grep -q '^BANK CLOCKS SS DONE' $@.log && grep -q '^BANK CLOCKS FF DONE' $@.log && mv $@.log $@
+
+$(LP_BUILD)/final/bank_clocks.rpt: $(LP_BUILD)/views/cowslip_tr_ss.spef
+
+$(LP_BUILD)/groute/hold_buffers.rpt: $(LP_BUILD)/groute/cowslip_tr.odb scripts/hold_buffers.tcl $(GRADE_SDC)
+	@CHECK_ODB=$< CHECK_PARASITICS=global_route $(LP_CHECK) scripts/hold_buffers.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^\[WARNING' > $@.log
+	@grep -q '^HOLD BUFFERS DONE' $@.log && mv $@.log $@
