@@ -1,15 +1,18 @@
 """Orders each scan chain again from the clock arrivals of its flops.
 
-Reads a table of flops (chain, name, x, y, arrival in ps) and the scan pins' points, and writes each chain's new
-order. A chain keeps its flops, its first point at scan_in and its last flop. The path is shortened by 2-opt and
-segment moves on the sum of step length and a charge for every picosecond by which a step's capture clock comes
-later than its launch clock beyond the allowance. The charge is the highest that keeps the chain's wire within
-the given growth over its order before the tree.
+Reads a table of flops (chain, name, x, y, early arrival in ps, and the tree cells above the flop with their
+arrivals) and the scan pins' points, and writes each chain's new order. A chain keeps its flops, its first point
+at scan_in and its last flop. The path is shortened by 2-opt and segment moves on the sum of step length and a
+charge for every picosecond of hold skew beyond the allowance. The charge is the highest that keeps the chain's
+wire within the given growth over its order before the tree.
 """
 
 import argparse
 import math
 import multiprocessing
+
+# late over early derate of the constraints
+DERATE_RATIO = 1.05 / 0.95
 
 
 def read_table(path):
@@ -23,7 +26,10 @@ def read_table(path):
             if words[0] == "pin":
                 pins[int(words[1])] = (float(words[2]), float(words[3]))
             else:
-                chains.setdefault(int(words[0]), []).append((words[1], float(words[2]), float(words[3]), float(words[4])))
+                ancestors = [(name, float(value)) for name, value in
+                             (pair.split("=") for pair in words[5].split(","))] if len(words) > 5 else []
+                chains.setdefault(int(words[0]), []).append(
+                    (words[1], float(words[2]), float(words[3]), float(words[4]), ancestors))
     return chains, pins
 
 
@@ -34,17 +40,36 @@ class Chain:
         self.x = [pin[0]] + [flop[1] for flop in flops]
         self.y = [pin[1]] + [flop[2] for flop in flops]
         self.arrival = [math.inf] + [flop[3] for flop in flops]
+        self.ancestors = [[]] + [flop[4] for flop in flops]
+        self.ancestor_arrival = [{}] + [dict(flop[4]) for flop in flops]
         self.count = len(self.names)
         self.neighbours = self.nearest(12)
+        self.skews = {}
 
     def distance(self, a, b):
         return abs(self.x[a] - self.x[b]) + abs(self.y[a] - self.y[b])
+
+    def skew(self, a, b):
+        # Hold sees the capture clock late and the launch clock early, each derated below the last tree cell
+        # that both share, so a step between branches pays the derate on the capture side's own path.
+        key = (a, b)
+        if key not in self.skews:
+            common = 0.0
+            for name, arrival in self.ancestors[b]:
+                if name in self.ancestor_arrival[a]:
+                    common = arrival
+                    break
+            self.skews[key] = self.arrival[b] - self.arrival[a] + (DERATE_RATIO - 1.0) * (self.arrival[b] - common)
+        return self.skews[key]
 
     def late(self, a, b, allowance):
         # capture clock later than launch clock beyond the allowance; the scan pin launches at no clock
         if a == 0:
             return 0.0
-        return max(0.0, self.arrival[b] - self.arrival[a] - allowance)
+        return max(0.0, self.skew(a, b) - allowance)
+
+    def late_steps(self, order, threshold):
+        return sum(1 for a, b in zip(order[1:], order[2:]) if self.skew(a, b) > threshold)
 
     def nearest(self, count):
         cells = {}
@@ -114,10 +139,10 @@ class Chain:
         return gained
 
     def move_segments(self, order, step, last):
-        # a run of one to eight points moves, either way round, between two neighbours of its ends
+        # a run of one to sixteen points moves, either way round, between two neighbours of its ends
         gained = 0.0
         position = {point: index for index, point in enumerate(order)}
-        for length in range(1, 9):
+        for length in range(1, 17):
             i = 1
             while i + length <= last:
                 segment = order[i:i + length]
@@ -188,7 +213,8 @@ def order_chain(flops, pin, allowance, growth):
         chosen = (charge, order)
     charge, order = chosen
     text = (f"{chain.count - 1} flops, charge {charge} um/ps, wire {chain.wire(start):.1f} -> {chain.wire(order):.1f} um, "
-            f"late beyond allowance {chain.lateness(start, allowance):.1f} -> {chain.lateness(order, allowance):.1f} ps")
+            f"late beyond allowance {chain.lateness(start, allowance):.1f} -> {chain.lateness(order, allowance):.1f} ps, "
+            f"steps with skew over 4 ps {chain.late_steps(start, 4.0)} -> {chain.late_steps(order, 4.0)}")
     return [chain.names[point] for point in order[1:]], text
 
 

@@ -1,9 +1,12 @@
 # The chains were stitched by location before the tree. A step into a flop whose clock comes later than its
-# source's needs hold buffers in shift mode, so each clk chain is ordered again from the fast corner's arrivals.
-# A chain keeps its flops, its first and last flop, and its wire within the growth below; only scan nets change.
+# source's needs hold buffers in shift mode, and so does a step between tree branches, whose paths below the
+# common point take the 5% derate each way. Each clk chain is therefore ordered again from the fast corner's
+# arrivals along the tree. A chain keeps its flops, its first and last flop, and its wire within the growth
+# below; only scan nets change.
 set scan_order_dir [file dirname [info script]]
-set scan_allowance 0.0
-set scan_growth 0.08
+# steps inside a leaf differ by wire alone and are left free
+set scan_allowance 2.0
+set scan_growth 0.10
 
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
@@ -86,22 +89,33 @@ for {set k 0} {$k < 8} {incr k} {
   dict set scan_chains $k $flops
 }
 
-# fast corner arrival at every register clock pin
+# fast corner arrival at every register clock pin, with the early derate
 set arrivals {}
 foreach pin [all_registers -clock_pins -clock clk] {
   dict set arrivals [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_min_rise]
 }
 
-proc scan_late_steps {flops allowance} {
-  global arrivals
-  set steps 0
-  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
-    set late [expr {[dict get $arrivals [string map {\\ {}} [$b getName]]] - [dict get $arrivals [string map {\\ {}} [$a getName]]]}]
-    if {$late > $allowance} {
-      incr steps
+# tree cells above a flop, each with its output's arrival, for the common path of a step
+set tree_arrivals {}
+proc clock_ancestors {inst} {
+  global tree_arrivals
+  set found {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      break
     }
+    set cell [$driver getInst]
+    set name [string map {\\ {}} [$cell getName]]
+    if {![dict exists $tree_arrivals $name]} {
+      dict set tree_arrivals $name [get_property [get_pins $name/[[$driver getMTerm] getName]] arrival_min_rise]
+    }
+    lappend found "$name=[format %.2f [dict get $tree_arrivals $name]]"
+    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$cell findITerm $input] getNet]
   }
-  return $steps
+  return [join $found ,]
 }
 
 # new order of chains 0 to 6
@@ -113,7 +127,8 @@ for {set k 0} {$k < 7} {incr k} {
   puts $table [format "pin %d %.3f %.3f" $k $x $y]
   foreach inst [dict get $scan_chains $k] {
     lassign [scan_point $inst] x y
-    puts $table [format "%d %s %.3f %.3f %.2f" $k [$inst getName] $x $y [dict get $arrivals [string map {\\ {}} [$inst getName]]]]
+    puts $table [format "%d %s %.3f %.3f %.2f %s" $k [$inst getName] $x $y [dict get $arrivals [string map {\\ {}} [$inst getName]]] \
+      [clock_ancestors $inst]]
   }
 }
 close $table
@@ -141,7 +156,7 @@ dict for {k flops} $new_flops {
   if {[lsort [lmap inst $flops {$inst getName}]] ne [lsort [lmap inst $old {$inst getName}]] || [lindex $flops end] ne [lindex $old end]} {
     error "new order of chain $k does not keep its flops and its last flop"
   }
-  set before [list [scan_wire $k $old] [scan_late_steps $old $scan_allowance]]
+  set before [scan_wire $k $old]
   set net [dict get $scan_heads $k]
   set previous_nets {}
   foreach inst $flops {
@@ -168,8 +183,8 @@ dict for {k flops} $new_flops {
     }
   }
   dict set new_chains $k $flops
-  tee -file $reports/scan_order.rpt -append -quiet [list puts [format "chain %d: wire %.1f -> %.1f um, steps later than %.1f ps %d -> %d" \
-    $k [lindex $before 0] [scan_wire $k $flops] $scan_allowance [lindex $before 1] [scan_late_steps $flops $scan_allowance]]]
+  tee -file $reports/scan_order.rpt -append -quiet [list puts [format "chain %d: wire to the scan pins %.1f -> %.1f um" \
+    $k $before [scan_wire $k $flops]]]
 }
 tee -file $reports/scan_order.rpt -append -quiet [list puts "buffers removed without loads: $dangling"]
 
