@@ -1,0 +1,69 @@
+Low-power revision of the 1.2 GHz grade
+=======================================
+
+Release 2.1 is the 1.2 GHz grade with the clocks of the four history banks
+gated to the cycles in which each bank is used, and with its scan chains
+ordered by clock arrival. Its limits are the sign-off level
+``cowslip_tr_1200_lp``, which are the grade's with a goal of at most 64 mW on
+the workload. Function, ``clk`` period, port budgets, latencies, SLVT cap,
+footprint and pins are release 2.0's, and releases 1.0, 1.1 and 2.0 build
+unchanged beside it.
+
+=====================================  ===========================  ==============================
+item                                   release 2.0                  release 2.1
+=====================================  ===========================  ==============================
+sign-off level                         ``cowslip_tr_1200``          ``cowslip_tr_1200_lp``
+build folder                           ``build/cowslip_tr_1200``    ``build/cowslip_tr_1200_lp``
+RTL                                    release 1.1's                release 1.1's with bank gates
+macro clock pins                       ``clk`` through a buffer     a gate per pin
+scan order                             by location                  by location, then by arrival
+workload power at 1.2 GHz (goal)       80.4 mW (estimate)           at most 64 mW
+hold buffers on scan shift paths       1,229                        at most 400
+=====================================  ===========================  ==============================
+
+Bank clock gates
+----------------
+
+The patch ``eco/sram_clock_gating.patch`` is applied after the lock
+qualification patch to a copy of the sources (``make lp-source``). In
+``tr_history_ram`` the macro's ``wclk`` comes from a ``tr_clock_gate``
+enabled by the bank's write enable, and its ``rclk`` from a second one
+enabled by the read enable. These are the enables that the macro samples on
+the same edge, and the macro does nothing on an edge whose enable is low, so
+the bank's contents and read data are those of release 2.0 in every cycle,
+and the read data is still held between reads. ``scan_en`` opens both gates,
+as it opens every other gate. One gate for both pins would clock the write
+bank and the read bank in each valid cycle, which saves half as much.
+
+A gate left open changes no output, so the wrapper holds a simulation check,
+which synthesis ignores (``read_slang --ignore-assertions``), that each
+macro clock pin pulses in exactly the cycles whose enable (or ``scan_en``)
+was high at the rising edge. Pulses are counted by a toggle and compared in
+the low phase, from the second falling edge of ``clk`` on.
+
+Bank clock tree
+---------------
+
+The macro's clock pins take about 50 ps of input hold from a typical-only
+view, so they are clocked ahead of the registers, as in the releases. An
+ICGx1 on the 25 fF pin would rise in about 150 ps with near 300 ps of slew,
+so each gate is an ICGx5 placed beside its pin. The half nets of the tree
+reach the south edge too late, and a branch of the root net to the south edge
+delays every register, so the gates of each facing pair of macros hang from a
+buffer of their own, fed from a second buffer at the ``clk`` pin beside the
+root. The clock tree check keeps the macro pins in its slew limit and fails
+a macro pin that is clocked after the register mean.
+
+Scan order
+----------
+
+The chains are stitched by location after placement, as in the releases.
+After the tree, each ``clk`` chain is ordered again from the fast corner's
+clock arrivals (``flow/scan_order.tcl``, ``flow/scan_order.py``), which
+changes scan nets only. A chain keeps its flops, its first and last flop and
+its pins, so the eight chains stay balanced. The new order minimizes the sum
+of step lengths and a charge on every picosecond by which a step's capture
+clock comes later than its launch clock. The charge is the highest of 0 to
+8 um/ps that keeps each chain's wire within 8% of its stitched length, so
+the chains visit the flops of a clock-gate branch together and step from
+later branches to earlier ones.
