@@ -8,23 +8,31 @@ set block [ord::get_db_block]
 set reports [stage_dir route]
 
 # Chain stitching after placement can leave a placement buffer on an old scan-input net with no load. Such a
-# buffer is removed with its net, whose guides from earlier stages the router would otherwise read.
-set unloaded {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
+# buffer is removed with its net, whose guides from earlier stages the router would otherwise read. Removing
+# one can leave the buffer before it without a load, so the search repeats until it finds none.
+set removed 0
+while {1} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      lappend unloaded $inst
+    }
   }
-  set output [[$inst findITerm Y] getNet]
-  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-    lappend unloaded $inst
+  if {[llength $unloaded] == 0} {
+    break
   }
+  foreach inst $unloaded {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  incr removed [llength $unloaded]
 }
-foreach inst $unloaded {
-  set output [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-puts "route: [llength $unloaded] buffers without a load removed"
+puts "route: $removed buffers without a load removed"
 
 # slow and fast corners
 # the 2025 copy of the fast SIMPLE library is left out, as sign-off reads the 2021 one

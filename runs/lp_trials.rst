@@ -107,3 +107,58 @@ and already 8 ps later at SS with the bank feed on the half nets, so the
 placement and tree of the new netlist rather than the bank feed move the
 register mean. Each later picosecond at the input registers costs hold
 buffers there.
+
+Run lp-trial-2
+--------------
+
+Commit ``e3ecc5a`` charges each step with its hold skew as the timer takes
+it: the capture flop's late arrival less the launch flop's early arrival,
+less the common path's share, from the fast corner's arrivals at every cell
+of the tree. Steps inside a leaf are left free up to 2 ps, and each chain's
+wire may grow by 10% over the stitch. Steps with more than 4 ps of such skew
+fell from 897 in the stitched order to 319, and the clk chains' wire grew
+from 6,684 to 7,199 um (7.7%). With the ``pclk`` chain the chains hold
+7,428 um against release 2.0's 7,008 um (6.0%, the stitch stage of
+g-trial-3).
+
+=======================================  =============  =============  =============
+figure                                   g-trial-3      lp-trial-1     lp-trial-2
+=======================================  =============  =============  =============
+setup after repair on global route (ps)  -2.9           +0.7           -0.2
+hold after repair on global route, FF    +14.8          +14.6          +14.6
+SLVT share                               3.79%          3.51%          3.85%
+placed cells                             70,544         70,314         69,836
+hold buffers after the tree's repair     611            524            478
+hold buffers, scan shift                 1,209          724            571
+hold buffers, functional ``u_input``     404            524            527
+hold buffers, functional other           156            259            271
+hold buffers, all                        1,771          1,510          1,372
+scan wire, all chains (um)               7,008          7,261          7,428
+=======================================  =============  =============  =============
+
+On global-route parasitics the register mean is 218.2 ps at SS and
+147.8 ps at FF, and the macro pins sit 66.0 to 68.8 ps ahead of it at SS
+and 42.6 to 45.4 ps at FF, with 44.9 to 46.5 ps of slew. The gate enables
+keep +100.8 ps of setup slack at SS. No macro input needed a hold buffer.
+
+The scan buffers fell to 571 on 542 endpoints, still short of 400. The
+stage before repair on global route shows where they come from. Of the
+4,698 scan steps, 3,625 stay inside a leaf, and 25 of those have less than
+the 15 ps margin. The 1,073 steps between leaves account for the other 421:
+
+=====================================  =====  ===============  ===============
+last tree cell the two flops share     steps  skew median      below margin
+=====================================  =====  ===============  ===============
+leaf buffer                            3,625  0.1 ps           25
+gate or balance buffer                 574    2.0 ps           157
+tap buffer                             247    3.6 ps           118
+quadrant buffer                        154    4.9 ps           90
+half buffer                            82     7.7 ps           45
+root                                   16     13.4 ps          11
+=====================================  =====  ===============  ===============
+
+Half of the steps with 2 to 4 ps of skew already fall below the margin, so
+the 2 ps left free inside a leaf is too much between leaves, and within the
+wire allowed most chains took a charge of only 0.5 to 2 um/ps. The route
+went ahead on lp-trial-2, since every other figure was on course, with the
+scan buffers as the open item.
