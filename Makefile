@@ -87,8 +87,8 @@ ci:
 
 # sign-off from a clean checkout: every stage to GDS and the views, release 1.1's change on release 1.0's
 # database, the signoff command on both, then the own checks on both final databases and their views, then the
-# 1.2 GHz grade's layout, sign-off and own checks; each step runs even when an earlier one fails, and the target
-# fails if any did
+# 1.2 GHz grade's layout, sign-off and own checks, then those of its low-power revision; each step runs even when
+# an earlier one fails, and the target fails if any did
 FINAL_ODB = $(BUILD_DIR)/final/$(DESIGN).odb
 # the extraction rules are the same at every corner, so one file serves the slow and the fast checks
 FINAL_SPEF = $(BUILD_DIR)/views/$(DESIGN)_ss.spef
@@ -104,4 +104,7 @@ signoff: final views eco
 	$(MAKE) --no-print-directory grade || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_1200.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory lp || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_1200_lp.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
 	exit $$status

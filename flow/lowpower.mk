@@ -4,7 +4,7 @@ LP_RELEASE := $(LP_BUILD)/release
 LP_PATCHES := eco/lock_qualification.patch eco/sram_clock_gating.patch
 LP_NETLIST := $(LP_BUILD)/synth_patched/cowslip_tr.v
 
-.PHONY: lp-source lp-synth lp-bench lp-trial lp lp-checks check-lp-lef
+.PHONY: lp-source lp-synth lp-early lp-bench lp-trial lp lp-checks
 
 $(LP_BUILD)/%/inputs.sha256: pnr-force
 	@mkdir -p $(@D)
@@ -52,6 +52,12 @@ $(LP_NETLIST): $(LP_BUILD)/synth_patched/inputs.sha256
 	SYNTH_DIR=$(@D) DETECTOR_LANES=$(DETECTOR_LANES) RTL_FILES="$(LP_RTL_FILES)" \
 	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
+# sign-off's early checks on the revision's synthesized netlist
+lp-early: $(LP_NETLIST) $(LP_BUILD)/design.json
+	$(LP_MAKE) $(LP_BUILD)/synth/cowslip_tr.v
+	$(SIGNOFF) run signoff/cowslip_tr_1200_lp.toml -j $(THREADS) --early $(LP_BUILD)/synth/cowslip_tr.v \
+	  --out build/signoff/cowslip_tr_1200_lp.early
+
 # The grade's layout and closure stages on release 1.0's core. The tree hangs the bank gates from an early tap
 # and the chains are stitched again after the tree from the measured arrivals.
 LP_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(LP_BUILD) FUNC_SDC=$(GRADE_SDC) \
@@ -64,6 +70,7 @@ lp-trial: $(GRADE_OUTLINE) $(LP_NETLIST)
 
 lp: $(GRADE_OUTLINE) $(LP_NETLIST) $(LP_BUILD)/design.json
 	$(LP_MAKE) grade-stages
+	$(MAKE) --no-print-directory $(LP_BUILD)/final/bank_clocks.rpt
 
 # own checks on the revision's final database and views, as on the grade
 LP_FINAL_ODB = $(LP_BUILD)/final/cowslip_tr.odb

@@ -66,9 +66,17 @@ signoff run signoff/cowslip_tr_1200.toml -j 4 --only lock,design,bench,mutants,c
 grade_function_job=$!
 step grade_early make grade-early THREADS=4
 
+# the low-power revision: its bench at 834 ps with the bank clock check, and the early checks on its netlist
+step lp_source make lp-source
+signoff run signoff/cowslip_tr_1200_lp.toml -j 3 --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci.lp_function > "$logs/lp_function.log" 2>&1 &
+lp_function_job=$!
+step lp_early make lp-early THREADS=4
+
 function_result function "$function_job"
 function_result eco_function "$eco_function_job"
 function_result grade_function "$grade_function_job"
+function_result lp_function "$lp_function_job"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
