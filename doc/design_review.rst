@@ -6,8 +6,9 @@ it. Each finding below was shown with a failing case and is fixed in the
 specification. No requirement was eased. The last column names the test or
 run that covers the finding. Findings DR-15 to DR-18 came from a second
 reading of the plan, DR-19 to DR-23 from the reading of the plan for the
-lock change of release 1.1, and DR-24 to DR-27 from the reading of the plan
-for the 1.2 GHz speed grade.
+lock change of release 1.1, DR-24 to DR-27 from the reading of the plan
+for the 1.2 GHz speed grade, and DR-28 to DR-30 from the reading of the plan
+for its low-power revision (release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +259,40 @@ for the 1.2 GHz speed grade.
      - sign-off's port budgets of ``cowslip_tr_1200`` (early run on the
        synthesized netlist in CI, the trial's ``in_*`` and ``out_*`` stages,
        and the routed layout in runs g-sign-3 and clean-8)
+   * - DR-28
+     - An ICGx1 on a 25 fF macro clock pin rises in about 150 ps with near
+       300 ps of slew, so the macro pins would lose their early clock and
+       break the clock slew limit, and about 320 macro inputs would need
+       hold buffers.
+     - high
+     - Each gate is an ICGx5 beside its pin, fed by a buffer of its pair
+       from a second buffer at the ``clk`` pin. The macro pins stay in the
+       clock slew check, and macro input hold buffers count in the
+       hold-buffer account.
+     - runs lp-cts-1 to lp-cts-3 and lp-trial-2 (*Low-power revision:
+       trials*): pins 61 to 69 ps ahead of the register mean at SS and 39
+       to 45 ps at FF with 44 to 47 ps of slew, no macro input hold buffer;
+       the clock slew and clock tree checks of run lp-checks-1 on the final
+       database (*Low-power revision: closure*)
+   * - DR-29
+     - A gate stuck open changes no output, so its mutant survives the
+       locked bench.
+     - medium
+     - The wrapper holds a simulation assertion that each macro clock pin
+       pulses in exactly the cycles whose enable is high.
+     - runs lp-fault-open and lp-fault-shut (*Low-power revision:
+       function*): the assertion stops all 12 bench runs of each planted
+       fault; run lp-function: mutants 30 of 30 and 20 of 20 (the mutant
+       runs simulate the RTL without assertions); ``scripts/bank_pulses.sh``
+       on the workload, pulses equal to enabled cycles on every pin
+   * - DR-30
+     - A stitch made before the tree leaves the direction of each crossing
+       between gate branches to chance, which puts the aim of 400 scan hold
+       buffers at risk.
+     - low
+     - The chains are ordered again after the tree from the measured
+       arrivals, each step charged with its hold skew as the timer takes it,
+       common path included, within 10% more wire. Only scan nets change.
+     - runs lp-trial-1 and lp-trial-2 (*Low-power revision: trials*) and the
+       hold-buffer account of the final database (*Low-power revision:
+       closure*), against release 2.0's 1,229 scan buffers
