@@ -590,3 +590,44 @@ SRAM, so they are estimates.
 The grade's timing views agree with the block within 5.72 ps at SS and
 2.51 ps at FF in every port group, the derate's share aside, as *Timing
 views* describes for the releases.
+
+Release 2.1
+-----------
+
+Release 2.1, ``cowslip_tr_1200_lp``, is the 1.2 GHz grade with the clocks of
+the history banks gated inside the macro (*Low-power revision of the 1.2 GHz
+grade*). ``make lp`` writes its database, DEF, netlist and GDS under
+``build/cowslip_tr_1200_lp/final/`` and the same set of views as the grade
+under ``build/cowslip_tr_1200_lp/views/``. The figures below come from run
+lp-route-2 (commit ``5117274``), its sign-off run lp-sign-1 and its own
+checks lp-checks-1. Release 2.1 is not signed off yet (README).
+
+Nothing that an integrator places or connects changes. The LEF is
+byte-identical to release 1.0's, so outline, pins, pin order, reserved M7
+groups, supply pins and the orientation rules are those of release 1.0 and
+of the grade. The ``clk`` period, the port budgets, registers, resets,
+latencies and the lock rule are the grade's. The gates and their feed sit
+inside the macro and add no port, constraint or mode.
+
+==============================  ===========================  ===========================
+item                            1.2 GHz grade                release 2.1
+==============================  ===========================  ===========================
+``clk`` insertion at SS         163.0 / 192.5 / 214.8 ps     173.9 / 201.0 / 217.5 ps
+``clk`` insertion at FF         113.4 / 131.6 / 147.7 ps     118.6 / 135.9 / 148.1 ps
+``clk`` skew at SS / FF         51.7 / 34.3 ps               43.6 / 29.5 ps
+port registers about the mean   -29.5 to +15.6 ps (SS)       -19.0 to +8.8 ps (SS)
+power, workload (estimate)      80.4 mW                      60.5 mW
+static IR drop, worst rail      1.30%                        0.64%
+scan chains                     672 (six), 673, and 168      672 (six), 673, and 168
+==============================  ===========================  ===========================
+
+The chip's clock tree matches release 2.1's mean ``clk`` insertion, 8.5 ps
+later at SS than the grade's. The scan chains keep their lengths, pins and
+output polarity, and their flops are ordered anew, so test patterns are
+generated for release 2.1's own chains. The power and IR figures rest on the
+SRAM's typical-only view and the specification's 3 mW per SRAM. That view
+charges every clock edge, while a real macro gates its own clock on its
+enables, so the saving in silicon would be smaller than the view shows. The
+timing views at SS differ from the block by up to 9.78 ps beyond the
+derate's share (``out_*`` setup), which is more than the 6 ps that the
+releases and the grade meet (*Low-power revision: closure*).

@@ -51,7 +51,7 @@ so each gate is an ICGx5 placed beside its pin. The half nets of the tree
 reach the south edge too late, and a branch of the root net to the south edge
 delays every register, so the gates of each facing pair of macros hang from a
 buffer of their own, fed from a second buffer at the ``clk`` pin beside the
-root. The clock tree check keeps the macro pins in its slew limit and fails
+root. An ICGx5 with its pin takes about 46 ps at SS. The clock tree check keeps the macro pins in its slew limit and fails
 a macro pin that is clocked after the register mean.
 
 Scan order
@@ -63,7 +63,25 @@ clock arrivals (``flow/scan_order.tcl``, ``flow/scan_order.py``), which
 changes scan nets only. A chain keeps its flops, its first and last flop and
 its pins, so the eight chains stay balanced. The new order minimizes the sum
 of step lengths and a charge on every picosecond by which a step's capture
-clock comes later than its launch clock. The charge is the highest of 0 to
-8 um/ps that keeps each chain's wire within 8% of its stitched length, so
-the chains visit the flops of a clock-gate branch together and step from
-later branches to earlier ones.
+clock comes later than its launch clock. The skew of a step is the capture flop's late arrival less the launch
+flop's early arrival, each with the 5% derate below the last tree cell that
+the two share, as the timer takes it for hold. The charge is the highest of
+0 to 8 um/ps that keeps each chain's wire within 10% of its stitched length,
+so that the chains step between clock-gate branches less often and more
+often from later branches to earlier ones.
+
+Closure
+-------
+
+``make lp`` runs the grade's trial stages and then the release's route,
+routed-repair and final scripts, and writes the views. The trial judged the
+bank clocks, the gate enables, the hold buffers by class, the scan wire and
+the power before routing (run record *Low-power revision: trials*). The
+routed revision meets setup with +14.5 ps at SS and hold with +6.6 ps at FF,
+draws 60.5 mW on the workload against release 2.0's 80.4 mW (estimate), and
+keeps 583 hold buffers on scan paths against 1,229 (runs lp-route-2 and
+lp-sign-1, *Low-power revision: closure*). The macro clock pins arrive at
+140.8 to 143.7 ps at SS, 57 to 60 ps ahead of the register mean. The feed's
+buffer at the ``clk`` pin leaves 98 ps of slew at the far end of its net and
+loads the clock port, which the clock slew and timing view checks find; the
+next tree takes the feed from the root net with a repeater halfway.

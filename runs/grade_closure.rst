@@ -170,6 +170,18 @@ stage again changed nothing. The final database has 70,589 cells
 (9,022.2 um2, 58.8% of the core with the SRAMs), 2,756 of them SLVT (3.90%),
 and its LEF is byte-identical to release 1.0's.
 
+Layout picture
+--------------
+
+.. figure:: grade_routed.png
+
+   Run g-route-3, the routed grade. Registers are coloured by unit: green
+   the X interpolators (north), yellow the Y interpolators (south),
+   turquoise the NCO, brown the detector, orange the averager, pink the
+   CORDIC, olive the loop filter and blue the input, output, APB and
+   crossing registers. The four SRAMs stand at the south edge as two facing
+   pairs.
+
 Stage slack
 -----------
 

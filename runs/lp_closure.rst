@@ -116,3 +116,164 @@ The scan buffers fell from 1,229 to 583, short of the aim of 400 (see
 buffers rose from 568 to 808, 127 of them on the sample inputs, whose
 minimum input delay is 0 ps, since this placement and tree clock the input
 registers later at FF.
+
+Scan wire
+---------
+
+The chains keep their lengths (672 flops in chains 0 to 5, 673 in chain 6,
+168 on ``pclk``), so loading a pattern still takes 673 shift cycles and the
+chain outputs keep their polarity. Their wire from pin to pin, summed over
+the eight chains, is 7,428 um against 7,008 um for release 2.0 (6.0% more;
+stitch stages of lp-trial-2 and g-trial-3). The scan shift check passes
+through every chain in 2,696 shift cycles.
+
+Sign-off
+--------
+
+Run lp-sign-1 (``signoff run signoff/cowslip_tr_1200_lp.toml -j 7
+--record`` on lp-route-2's build at commit ``5117274``) gave::
+
+  SIGNOFF PASS cowslip_tr_1200_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+and wrote its figures to ``runs/signoff.csv``.
+
+=====================================  ===========================  ===========================
+figure                                 release 2.0 (g-sign-3)       release 2.1 (lp-sign-1)
+=====================================  ===========================  ===========================
+setup slack, func, SS / TT / FF        +22.2 / +227.2 / +270.0 ps   +14.5 / +236.7 / +277.1 ps
+hold slack, func, SS / TT / FF         +35.0 / +16.8 / +6.2 ps      +34.4 / +17.7 / +6.6 ps
+setup / hold slack, shift, SS / FF     +547.3 / +6.2 ps             +518.7 / +6.6 ps
+port skew, ``clk`` at SS               29.5 ps (41.7 allowed)       19.0 ps (41.7 allowed)
+clock insertion mean and skew, SS      192.5 ps, 51.7 ps            201.0 ps, 43.6 ps
+placed cells, cell area                70,589, 8,941.6 um2          69,865, 8,898.4 um2
+wire length                            220,122 um                   220,920 um
+IR drop, worst rail (estimate)         1.30%                        0.64%
+DRC, LVS                               0, pass                      0 (40 of 200 windows), pass
+bench, gate-level bench at 834 ps      16 of 16, 24 of 24           16 of 16, 24 of 24
+coverage, mutants                      100%, 30 of 30 and 20 of 20  100%, 30 of 30 and 20 of 20
+=====================================  ===========================  ===========================
+
+Power on the workload at 1.2 GHz, from sign-off's parts (estimates on the
+SRAM's typical-only view with the specification's 3 mW per SRAM):
+
+=============  ===========  ===========
+part           release 2.0  release 2.1
+=============  ===========  ===========
+total          80.4 mW      60.5 mW
+SRAMs          38.3 mW      18.5 mW
+clock          6.3 mW       6.4 mW
+internal       not kept     31.9 mW
+leakage        0.6 mW       0.6 mW
+=============  ===========  ===========
+
+The four SRAMs draw 1.61 to 1.64 mW each from their view against about
+6.6 mW in release 2.0, which is the 76.8% fewer clock edges, and the eight
+bank gates with their three feed buffers draw 0.11 mW. Release 2.0's
+internal part was not among the figures kept from g-sign-3, and this
+machine holds no sign-off run of it.
+
+Stage slack
+-----------
+
+Setup and hold slack at SS on the views' extraction
+(``build/cowslip_tr_1200_lp/final/grade_stages.rpt``) beside release 2.0's
+final database (g-route-3, *Speed grade closure*):
+
+=======  =========  ===========  ===========  ===========
+stage    endpoints  2.0 setup    2.1 setup    2.1 hold
+=======  =========  ===========  ===========  ===========
+I0       194        225.4        222.1        36.5
+I1       387        327.7        374.2        37.9
+F1       1722       25.8         27.0         35.4
+F2       1594       25.6         25.6         38.5
+F3       1274       25.1         23.9         37.1
+F4       538        25.8         24.8         39.2
+R1       530        56.9         104.8        39.0
+D1       391        22.2         14.5         38.8
+D2       83         28.9         27.5         47.6
+A1       511        30.9         30.3         39.3
+A2       77         22.2         24.6         43.6
+C1       90         25.5         25.7         43.7
+C2       117        24.4         19.9         40.6
+C3       123        37.4         33.2         41.5
+C4       123        36.3         36.5         39.9
+C5       123        28.3         35.0         40.1
+C6       123        34.9         34.8         41.9
+C7       123        33.6         29.8         40.0
+C8       91         30.2         32.5         42.8
+C9       35         86.7         66.1         43.4
+L1       193        26.6         29.7         38.5
+L2       216        29.7         35.4         38.8
+N1       161        33.9         36.7         41.0
+N2       97         31.7         37.0         39.3
+B1       194        147.8        274.0        39.8
+B2       306        96.6         163.7        40.6
+slips    68         48.0         38.7         41.2
+CDC      224        141.2        79.0         38.8
+APB      312        678.6        679.3        37.4
+resets   8          709.2        704.9        34.4
+ports    176        151.5        167.1        104.7
+=======  =========  ===========  ===========  ===========
+
+A1 has 511 endpoints against 503, the eight macro clock pins' gates. The
+worst stage is D1 at +14.5 ps.
+
+Own checks
+----------
+
+Run lp-checks-1 (``make lp-checks`` on lp-route-2's final database and
+views):
+
+=============================  ==========================================================
+own check                      result
+=============================  ==========================================================
+four-state                     pass, 4,088 ``clk`` cycles, no unknown output
+SLVT share                     pass, 3.86% of 69,865 cells (at most 32%)
+broadcast fanout               pass, 560 registers, at most 15 loads through buffers (24)
+stage slack                    pass, every stage timed
+clock tree                     pass, func and shift at SS and FF
+clock slew                     FAIL, 2 pins over 80 ps in every mode and corner (97.7 ps)
+scan shift                     pass, 8 chains in 2,696 shift cycles
+floorplan and scan targets     pass, 0 failed
+reserved M7 groups             pass, 10 groups open in the LEF
+LEF against release 1.0        pass, byte-identical
+timing views, SS               FAIL, ``out_*`` setup +9.78 ps and ``in_*`` hold +6.87 ps
+                               beyond the derate's share (6 ps allowed)
+timing views, FF               pass, within 4.26 ps
+=============================  ==========================================================
+
+The views check was taken apart with ``make views-parts`` on the
+revision's views at SS (``build/views_study/lp/parts.txt``). Of the
+``out_*`` setup remainder, +9.51 ps comes from the clock port's driving
+cell, against 5.1 to 5.4 ps in the releases and the grade, and the
+reference register and the data ports give the rest back. The ``clk`` port
+now drives the second buffer of the bank feed beside the root, so the
+specified BUFx2 driver sees more load, and the views take the clock pin as
+an ideal edge. Feeding the bank chain from the root net beside the root, as
+one more small load there, removes that load from the port.
+
+The four-state run passes, but the bank clock assertion reports 32,712
+failures in it: in Icarus the assertion's toggles start unknown and never
+become known, so its comparison is unknown in every cycle. Verilator's
+two-state bench is not affected. A toggle that steps to a known value, and
+an assertion that waits for known values, clear the reports; that change
+alters the synthesized netlist (62,494 cells against 62,347, though the
+assertion is not synthesized), so it waits for the next layout.
+
+Still open
+----------
+
+- Clock slew at the inputs of the two pair buffers of the bank feed (97.7 ps
+  against 80 ps), and the views check at SS, both from the bank feed's
+  buffer at the ``clk`` pin: the next tree takes the feed from the root net
+  beside the root and puts a repeater halfway to the pairs.
+- Scan hold buffers: 583 against the aim of 400, after three orders
+  (*Low-power revision: trials*).
+- The assertion's reports in the four-state run, as above.
+- One ``make signoff`` from a fresh clone of all four configurations, and
+  the release run of the revision, have not been run. Releases 1.0, 1.1 and
+  2.0 were not routed again with the new route script, whose repeated
+  search for unloaded buffers leaves a layout as it was when the first pass
+  leaves no buffer without a load. Release 1.0's synthesis and tree were
+  rebuilt here with this commit's scripts and came out byte-identical to
+  those of the scripts of clean-8 (run rebuild-3).

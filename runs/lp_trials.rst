@@ -162,3 +162,25 @@ the 2 ps left free inside a leaf is too much between leaves, and within the
 wire allowed most chains took a charge of only 0.5 to 2 um/ps. The route
 went ahead on lp-trial-2, since every other figure was on course, with the
 scan buffers as the open item.
+
+Run lp-trial-3
+--------------
+
+The third order left steps inside a leaf free only up to 0.5 ps and chose
+each chain's charge from a finer ladder (0 to 8 um/ps in eleven steps), so
+that no chain fell back to no charge when the next step broke the wire
+limit. It ran from lp-trial-2's stitched database to the repaired global
+route in a scratch build folder (``build/lp_t3``, scripts as commit
+``e3ecc5a`` with those two changes, not committed). Steps with more than
+2 ps of skew fell from 671 to 606, but the global route's repair left 575
+scan buffers on 524 endpoints against lp-trial-2's 571, and 1,368 hold
+buffers in all.
+
+The plan's own order, each gate branch's flops together and the branches in
+falling arrival, was laid out offline on lp-trial-2's stitched chains: it
+leaves 260 steps above 4 ps of skew but needs 140% more wire, against the
+10% allowed. Within that wire a chain still steps between leaves about
+1,000 times, and each such step carries 2 to 10 ps of derate below the
+common tree cell, while the repair on global route buffers every scan path
+with less than 15 ps of hold slack. The scan aim of 400 is therefore missed
+with lp-trial-2's order (571 at global route, 583 in the final database).

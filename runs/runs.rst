@@ -4,42 +4,57 @@ Runs
 Timing is at SS with the func constraints. WNS and TNS are setup, hold is the
 worst hold slack (ideal clocks before the clock tree). Area is the core.
 
-==========  =======  ===============  ========  ========  =========  ========  =====  ====================
-run         commit   stage reached    WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC    area
-==========  =======  ===============  ========  ========  =========  ========  =====  ====================
-place-1     6337702  placement        -40.2     -1.14     +18        0         n/a    191.16 x 95.58 um
-place-2     2b16d54  placement        -42.4     -1.76     +18.5      0         n/a    185.76 x 92.88 um
-place-3     d9bbb3a  placement        -28.0     -1.01     +18        0         n/a    185.76 x 92.88 um
-cts-1       fb59461  clock tree       +5.3      0         +4.8 FF    n/a       n/a    185.76 x 92.88 um
-route-1     bf0c80e  sign-off FAIL    +22.3     0         +2.4 FF    0         0      185.76 x 92.88 um
-route-2     db11fa3  SIGNOFF PASS     +22.5     0         +10.3 FF   0         0      185.76 x 92.88 um
-clean-1     b5ab1da  SIGNOFF PASS     +22.5     0         +10.3 FF   0         0      185.76 x 92.88 um
-trial       6dba499  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
-clean-2     7955c85  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
-release     fddaec5  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
-eco-1       f3da659  FAIL: record     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
-clean-3     65a3184  SIGNOFF PASS     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
-rel-1.1     601f04f  SIGNOFF PASS     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
-clean-4     cf46ed9  SIGNOFF PASS     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
-rel-1.1b    feafcbe  SIGNOFF PASS     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
-g-bench     66bb83b  bench PASS       n/a       n/a       n/a        n/a       n/a    n/a
-g-trial-1   e3efd15  global route     -33.7     -11.52    +3.1 FF    0         n/a    185.76 x 92.88 um
-g-trial-2   47212cd  global route     -2.9      -0.003    +14.8 FF   -         n/a    185.76 x 92.88 um
-g-trial-2b  e68e5a7  global route     -2.9      -0.003    +14.8 FF   -         n/a    185.76 x 92.88 um
-g-route-1   n/a      detailed route   +3.3      0         +15.0 FF   0         n/a    185.76 x 92.88 um
-g-route-2   74a8d15  routed           +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
-rebuild-1   74a8d15  views            +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
-g-sign-1    74a8d15  FAIL: record     +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
-g-sign-2    74a8d15  SIGNOFF PASS     +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
-clean-5     abb2c8f  stopped          +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
-g-route-3   6347cca  routed           +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
-g-sign-3    0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
-rel-2.0     1926853  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
-rebuild-2   6347cca  placement        n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
-clean-7     0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
-clean-8     520b387  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
-rel-2.0b    520b387  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
-==========  =======  ===============  ========  ========  =========  ========  =====  ====================
+===========  =======  ===============  ========  ========  =========  ========  =====  ====================
+run          commit   stage reached    WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC    area
+===========  =======  ===============  ========  ========  =========  ========  =====  ====================
+place-1      6337702  placement        -40.2     -1.14     +18        0         n/a    191.16 x 95.58 um
+place-2      2b16d54  placement        -42.4     -1.76     +18.5      0         n/a    185.76 x 92.88 um
+place-3      d9bbb3a  placement        -28.0     -1.01     +18        0         n/a    185.76 x 92.88 um
+cts-1        fb59461  clock tree       +5.3      0         +4.8 FF    n/a       n/a    185.76 x 92.88 um
+route-1      bf0c80e  sign-off FAIL    +22.3     0         +2.4 FF    0         0      185.76 x 92.88 um
+route-2      db11fa3  SIGNOFF PASS     +22.5     0         +10.3 FF   0         0      185.76 x 92.88 um
+clean-1      b5ab1da  SIGNOFF PASS     +22.5     0         +10.3 FF   0         0      185.76 x 92.88 um
+trial        6dba499  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+clean-2      7955c85  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+release      fddaec5  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+eco-1        f3da659  FAIL: record     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
+clean-3      65a3184  SIGNOFF PASS     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
+rel-1.1      601f04f  SIGNOFF PASS     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
+clean-4      cf46ed9  SIGNOFF PASS     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
+rel-1.1b     feafcbe  SIGNOFF PASS     +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
+g-bench      66bb83b  bench PASS       n/a       n/a       n/a        n/a       n/a    n/a
+g-trial-1    e3efd15  global route     -33.7     -11.52    +3.1 FF    0         n/a    185.76 x 92.88 um
+g-trial-2    47212cd  global route     -2.9      -0.003    +14.8 FF   -         n/a    185.76 x 92.88 um
+g-trial-2b   e68e5a7  global route     -2.9      -0.003    +14.8 FF   -         n/a    185.76 x 92.88 um
+g-route-1    n/a      detailed route   +3.3      0         +15.0 FF   0         n/a    185.76 x 92.88 um
+g-route-2    74a8d15  routed           +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
+rebuild-1    74a8d15  views            +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+g-sign-1     74a8d15  FAIL: record     +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
+g-sign-2     74a8d15  SIGNOFF PASS     +19.5     0         +6.7 FF    0         0      185.76 x 92.88 um
+clean-5      abb2c8f  stopped          +33.2     0         +7.9 FF    0         0      185.76 x 92.88 um
+g-route-3    6347cca  routed           +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+g-sign-3     0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+rel-2.0      1926853  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+rebuild-2    6347cca  placement        n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
+clean-7      0a2a6b9  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+clean-8      520b387  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+rel-2.0b     520b387  SIGNOFF PASS     +22.2     0         +6.2 FF    0         0      185.76 x 92.88 um
+rebuild-3    6be0dc1  views            +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+lp-function  6be0dc1  bench PASS       n/a       n/a       n/a        n/a       n/a    n/a
+lp-fault-o   6be0dc1  bench FAIL       n/a       n/a       n/a        n/a       n/a    n/a
+lp-fault-s   6be0dc1  bench FAIL       n/a       n/a       n/a        n/a       n/a    n/a
+lp-cts-1     n/a      clock tree       n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
+lp-cts-2     n/a      clock tree       n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
+lp-cts-3     6dfbc9f  clock tree       -118.5    -23.00    n/a        n/a       n/a    185.76 x 92.88 um
+g-trial-3    6dfbc9f  global route     -2.9      -0.004    +14.8 FF   0         n/a    185.76 x 92.88 um
+lp-trial-1   6dfbc9f  global route     +0.7      0         +14.6 FF   0         n/a    185.76 x 92.88 um
+lp-trial-2   e3ecc5a  global route     -0.2      -0.0002   +14.6 FF   0         n/a    185.76 x 92.88 um
+lp-trial-3   n/a      global route     n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
+lp-route-1   ce9c279  detailed route   n/a       n/a       n/a        0         n/a    185.76 x 92.88 um
+lp-route-2   5117274  routed           +14.5     0         +6.6 FF    0         0      185.76 x 92.88 um
+lp-sign-1    5117274  SIGNOFF PASS     +14.5     0         +6.6 FF    0         0      185.76 x 92.88 um
+lp-checks-1  5117274  checks FAIL      +14.5     0         +6.6 FF    0         0      185.76 x 92.88 um
+===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
 place-3 the frozen RTL with the two-lane loop defaults. The records are *Trial
@@ -109,3 +124,22 @@ release 1.0, 101 of 102 for release 1.1 and for the grade.
 rel-2.0b is ``signoff run signoff/cowslip_tr_1200.toml --release`` on
 clean-8's build (its row gives the grade); the same build's release runs of
 release 1.0 and release 1.1 are in *Speed grade closure*.
+
+
+The rows from rebuild-3 on were run on a replacement machine whose build
+folder started empty. rebuild-3 built release 1.0 to its views there, with
+no sign-off run, and its route stage read +33.0 ps and +7.9 ps as in
+clean-4; its synthesis redone with the script that ignores assertions, and its tree
+redone with the scripts of ``6dfbc9f`` and of ``277fd3e``, came out
+byte-identical. lp-function, lp-fault-open (lp-fault-o) and lp-fault-shut
+(lp-fault-s) are release 2.1's bench, coverage and mutants and its two
+planted gate faults (*Low-power revision: function*). lp-cts-1 to lp-cts-3
+are three forms of its bank clock feed, of which lp-cts-1 and lp-cts-2 were
+not committed, g-trial-3 is the grade rebuilt to global route for
+comparison, and lp-trial-1 to lp-trial-3 are release 2.1's trials with three
+scan orders; lp-trial-3 ran in a scratch folder with uncommitted settings
+and its figures are the scan order's and the hold buffers' only
+(*Low-power revision: trials*). lp-route-1 stopped in detailed routing,
+lp-route-2 is release 2.1's routed layout, lp-sign-1 its sign-off with
+``--record`` and lp-checks-1 its own checks, of which clock slew and the
+views at SS failed (*Low-power revision: closure*).

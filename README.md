@@ -164,6 +164,55 @@ overflow. The views check passes with little room: `out_*` setup at SS
 agrees with the block to 5.72 ps against the 6 ps allowed, 5.43 ps of it the
 model's ideal clock edge.
 
+## Release 2.1: low-power revision of the 1.2 GHz grade
+
+Release 2.1, the level `cowslip_tr_1200_lp`, is the 1.2 GHz grade with the
+clocks of the four history banks gated to the cycles in which each bank is
+written or read, and with its scan chains ordered again after the clock tree
+(*Low-power revision of the 1.2 GHz grade* in `doc/low_power.rst`). The RTL
+change is the patch `eco/sram_clock_gating.patch`, applied after the lock
+qualification patch to a copy, so releases 1.0, 1.1 and 2.0 build as they
+were. `make lp` synthesizes the patched RTL with release 1.1's settings,
+places it on release 1.0's core and closes it with the grade's stages
+(`runs/lp_trials.rst`, `runs/lp_closure.rst`). Its database and views are
+under `build/cowslip_tr_1200_lp/`.
+
+`signoff run signoff/cowslip_tr_1200_lp.toml` gave SIGNOFF PASS (30
+passed) on the layout of run lp-route-2 (commit `5117274`, sign-off run
+lp-sign-1, figures recorded at commit `1bb081a`). Release 2.1 is not
+signed off: own checks fail on clock slew and on the timing views at SS,
+the scan hold-buffer aim is missed, and no fresh-clone `make signoff` or
+release run has been made. Those items stand in `signoff/pending`.
+
+| release 2.1 target | required | measured (lp-route-2, lp-sign-1, lp-checks-1) | source |
+|---|---|---|---|
+| power, workload at 1.2 GHz | <= 64 mW, plan about 61 | 60.5 mW (release 2.0: 80.4), SRAMs 18.5 mW (38.3) | sign-off (estimate) |
+| macro clock pulses | in the enabled cycles only | equal on all 8 pins, 23.2% of pin-cycles | `scripts/bank_pulses.sh` |
+| setup slack, func, SS / TT / FF | >= 0 | +14.5 / +236.7 / +277.1 ps | sign-off |
+| hold slack, func, SS / TT / FF | >= 0 | +34.4 / +17.7 / +6.6 ps | sign-off |
+| setup / hold slack, shift, SS / FF | >= 0 | +518.7 / +6.6 ps | sign-off |
+| port registers about the mean clock arrival | <= 41.7 ps | 19.0 ps at SS | sign-off |
+| ports, pins, pin order, outline of release 1.0; LEF | kept; equal | 0 changes; byte-identical | sign-off, own check |
+| macro clock pins | about 50 ps ahead, <= 80 ps slew | 57.3 to 60.1 ps ahead at SS, 44.5 to 46.0 ps slew | own report |
+| clock transition on every tree pin | <= 80 ps | **97.7 ps at 2 bank feed buffers** | own check |
+| timing views against the block | within 6 ps | **9.78 ps at SS**, 4.26 ps at FF | own check |
+| hold buffers on scan shift paths | <= 400 | **583** (release 2.0: 1,229), 1,394 in all (1,797) | own report |
+| scan wire | <= 110% of release 2.0 | 106.0% | stitch reports |
+| SLVT share, broadcast fanout | <= 32%, <= 24 | 3.86%, 15 | own checks |
+| router violations, DRC, LVS, IR drop | 0, clean, clean, <= 3% | 0, 0, pass, 0.64% (estimate) | sign-off |
+| bench, gate-level bench at 834 ps, coverage, mutants | pass | 16 of 16, 24 of 24, 100%, 30 of 30 and 20 of 20 | sign-off |
+| bank clock assertion on planted faults | fails | all 12 runs fail, gate stuck open and stuck shut | runs lp-fault-open, lp-fault-shut |
+| scan shift, four-state | pass | 8 chains in 2,696 cycles; no unknown output | own check |
+
+Open for release 2.1 (*Low-power revision: closure*, "Still open"): the
+two bank feed buffers see 90 to 98 ps of clock slew, and the `clk` port's
+extra load puts the SS views 9.78 ps off; both come from the feed's buffer at
+the `clk` pin, and the next tree takes the feed from the root net with a
+repeater halfway. The scan hold buffers stay at 583 after three orders. The
+bank clock assertion reports failures in the four-state run, whose fix
+changes the synthesized netlist. The fresh-clone `make signoff` of all four
+configurations and the release run have not been run.
+
 ## Deliverables
 
 | deliverable | where | built by |
@@ -184,6 +233,11 @@ model's ideal clock edge.
 | 1.2 GHz grade: trial layout to global route | `build/cowslip_tr_1200/` | `make grade-trial` |
 | 1.2 GHz grade: routed database, DEF, netlist, GDS, stage tables, hold buffer report | `build/cowslip_tr_1200/{route,eco,final}/` | `make grade` |
 | 1.2 GHz grade: GDS, LEF, Liberty (SS, FF, each with an early view), netlist, SPEF, SDC | `build/cowslip_tr_1200/views/` | `make grade` |
+| release 2.1: bank clock gating patch | `eco/sram_clock_gating.patch` | |
+| release 2.1: patched sources and cases at 834 ps, synthesized netlist | `build/cowslip_tr_1200_lp/{source,release,synth_patched}/` | `make lp-source`, `make lp-synth` |
+| release 2.1: trial layout to global route | `build/cowslip_tr_1200_lp/` | `make lp-trial` |
+| release 2.1: routed database, DEF, netlist, GDS, stage tables, hold buffer and bank clock reports | `build/cowslip_tr_1200_lp/{route,eco,final}/` | `make lp` |
+| release 2.1: GDS, LEF, Liberty (SS, FF, each with an early view), netlist, SPEF, SDC | `build/cowslip_tr_1200_lp/views/` | `make lp` |
 | specification, interface, integration notes, design review | `doc/` | |
 | run records | `runs/` | |
 
@@ -215,6 +269,9 @@ model's ideal clock edge.
 - The grade's timing views are within 5.72 ps of the block at SS against
   the own check's 6 ps (`out_*` setup), as close as the releases' 5.77 ps,
   since 5.43 ps of it is the model's ideal clock edge.
+- Release 2.1's power rests on the SRAM's typical-only view, whose clock pins
+  are charged on every edge; a real macro gates its own clock on its enables,
+  so silicon would save less than the 19.9 mW that the view shows.
 - The testbench places configuration loads in mid-traffic with ideal clocks,
   where a load always takes the fourth `clk` edge after the request leaves.
   The fifth edge that the synchronizer can give in silicon is not simulated.
@@ -248,7 +305,7 @@ command, which the project requires and does not contain.
 | `make bench` | the testbench through `signoff` |
 | `make final` | every stage to the routed database, its netlist and GDS (`make route-repair` is release 1.0's repair round) |
 | `make views` | GDS, LEF, Liberty for SS and FF, netlist, SPEF and SDC, and the LEF check of the reserved M7 groups |
-| `make signoff` | both releases and the 1.2 GHz grade from a clean checkout, the `signoff` command on each, and the own checks on each final database and its views |
+| `make signoff` | both releases, the 1.2 GHz grade and release 2.1 from a clean checkout, the `signoff` command on each, and the own checks on each final database and its views |
 | `make eco` | release 1.1: the patched copy, its synthesis, the change on release 1.0's final database, and its views |
 | `make eco-bench` | release 1.1's bench through `signoff` |
 | `make eco-checks` | the own checks on release 1.1's final database and views, and the comparison of its LEF with release 1.0's |
@@ -260,6 +317,10 @@ command, which the project requires and does not contain.
 | `make grade-early` | sign-off's early checks on the grade's synthesized netlist |
 | `make grade` | the 1.2 GHz grade to its final database and views: the trial's stages, then route, routed repair and final through the release's scripts |
 | `make grade-checks` | the own checks on the grade's final database and views, and the comparison of its LEF with release 1.0's |
+| `make lp-bench`, `make lp-early` | release 2.1's bench through `signoff` at 834 ps, and sign-off's early checks on its synthesized netlist |
+| `make lp-trial`, `make lp-trial-reports` | release 2.1's trial layout to global route, and its bank clock and hold buffer reports |
+| `make lp` | release 2.1 to its final database and views |
+| `make lp-checks` | the own checks on release 2.1's final database and views, and the comparison of its LEF with release 1.0's |
 
 `.ci/run` installs what the checks need and calls `make ci`, which took 16
 minutes in a fresh clone of commit `edc0ba9` with an empty HOME (11 passed,
