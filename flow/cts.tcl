@@ -259,9 +259,9 @@ foreach {side pattern offset} {west {[02].*} -1.0 east {[13].*} 1.0} {
 
 # bank gates
 # ICGx1 on the 25 fF macro pin rises in about 150 ps with near 300 ps of slew, so each gate is an x5 beside its
-# pin. The half nets reach the south edge too late for the macros' early clock, and a branch from the root net
-# to the south edge delays every register, so each pair's gates hang from a buffer of their own, fed by a second
-# buffer at the clk pin.
+# pin. Each pair's gates hang from a buffer of their own, and both pair buffers from a feed buffer at the die
+# centre on the root net, beside the half buffers. A feed at the clk pin loaded the port and left 98 ps of slew
+# at the far end of its net, and the half nets themselves reach the south edge too late.
 set macro_gate_cell ICGx5_ASAP7_75t_SL
 set bank_inputs {}
 if {[llength $macro_gate_pins] > 0} {
@@ -275,19 +275,18 @@ if {[llength $macro_gate_pins] > 0} {
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     [sta::sta_to_db_pin $pin] connect $clk_net
   }
+  set pair_inputs {}
   foreach group [cluster [lmap name $macro_gate_pins {get_pins $name}] 4 1e6] {
-    lappend bank_inputs [input_of [insert_buffer -buffer_cell $tap_cell -load_pins $group -location [centroid $group] \
+    lappend pair_inputs [input_of [insert_buffer -buffer_cell $tap_cell -load_pins $group -location [centroid $group] \
       -buffer_name clk_bank -net_name clk_bank_net]]
   }
+  lappend bank_inputs [input_of [insert_buffer -buffer_cell $half_cell -load_pins $pair_inputs \
+    -location [list [expr {$width / 2.0}] [expr {$height / 2.0 - 3.0}]] -buffer_name clk_bank_feed -net_name clk_bank_feed_net]]
 }
 
 lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
-insert_buffer -buffer_cell $root_cell -load_pins [lmap buffer $half_buffers {input_of $buffer}] \
+insert_buffer -buffer_cell $root_cell -load_pins [concat [lmap buffer $half_buffers {input_of $buffer}] $bank_inputs] \
   -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 1.5}]] -buffer_name clk_root -net_name clk_root_net
-if {[llength $bank_inputs] > 0} {
-  insert_buffer -buffer_cell $half_cell -load_pins $bank_inputs \
-    -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 3.0}]] -buffer_name clk_bank_root -net_name clk_bank_root_net
-}
 
 # pclk tree
 set pclk_loads {}

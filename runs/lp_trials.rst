@@ -184,3 +184,33 @@ leaves 260 steps above 4 ps of skew but needs 140% more wire, against the
 common tree cell, while the repair on global route buffers every scan path
 with less than 15 ps of hold slack. The scan aim of 400 is therefore missed
 with lp-trial-2's order (571 at global route, 583 in the final database).
+
+Run lp-cts-4
+------------
+
+The routed revision (run lp-route-2, *Low-power revision: closure*) showed
+what the tree stage's reports had not measured: the net from the feed
+buffer at the ``clk`` pin to the two pair buffers left 97.7 ps of slew at
+their inputs, and the extra buffer on the ``clk`` port moved the timing
+views at SS by 9.51 ps. The tree script now hangs the pair buffers from a
+feed buffer at the die centre on the root net, beside the half buffers
+(commit ``REPLACE_TREE_COMMIT``). Run lp-cts-4 ran that tree stage alone on
+lp-trial-2's stitched database in a scratch folder (``build/lp_t4``),
+figures on placement parasitics beside lp-cts-3's:
+
+=============================  ==================  ==================
+figure                         lp-cts-3            lp-cts-4
+=============================  ==================  ==================
+register mean, SS / FF         210.4 / 141.9 ps    203.8 / 139.8 ps
+gate ``CLK`` at SS             100.3 to 102.9 ps   107.1 to 109.9 ps
+macro pin at SS                145.6 to 149.3 ps   152.0 to 155.9 ps
+pin about the mean, SS         -64.8 to -61.1 ps   -51.9 to -48.0 ps
+pin about the mean, FF         -42.8 to -39.1 ps   -36.6 to -32.8 ps
+worst slew in the tree, SS     103.3 ps (feed)     78.4 ps (quadrant)
+latest late arrival, SS        245.7 ps            238.0 ps
+=============================  ==================  ==================
+
+The pins come about 50 ps ahead of the registers at SS as planned, the
+registers see the clock 6.6 ps earlier, and no tree pin is over 80 ps on
+placement parasitics, although the worst, a quadrant buffer's input, is
+within 1.6 ps of it. The layout with this tree has not been routed yet.
