@@ -266,14 +266,17 @@ for its low-power revision (release 2.1).
        hold buffers.
      - high
      - Each gate is an ICGx5 beside its pin, fed by a buffer of its pair
-       from a second buffer at the ``clk`` pin. The macro pins stay in the
-       clock slew check, and macro input hold buffers count in the
-       hold-buffer account.
+       from a feed buffer on the root net at the die centre. The macro pins
+       stay in the clock slew check, and macro input hold buffers count in
+       the hold-buffer account.
      - runs lp-cts-1 to lp-cts-3 and lp-trial-2 (*Low-power revision:
        trials*): pins 61 to 69 ps ahead of the register mean at SS and 39
        to 45 ps at FF with 44 to 47 ps of slew, no macro input hold buffer;
-       the clock slew and clock tree checks of run lp-checks-1 on the final
-       database (*Low-power revision: closure*)
+       the clock tree check of run lp-checks-1 on the final database
+       (*Low-power revision: closure*), whose clock slew check failed at
+       97.7 ps on the feed from the ``clk`` pin that lp-route-2 used; run
+       lp-cts-4 with the feed from the root net (78.4 ps worst on placement
+       parasitics), not yet routed
    * - DR-29
      - A gate stuck open changes no output, so its mutant survives the
        locked bench.

@@ -48,10 +48,11 @@ The macro's clock pins take about 50 ps of input hold from a typical-only
 view, so they are clocked ahead of the registers, as in the releases. An
 ICGx1 on the 25 fF pin would rise in about 150 ps with near 300 ps of slew,
 so each gate is an ICGx5 placed beside its pin. The half nets of the tree
-reach the south edge too late, and a branch of the root net to the south edge
-delays every register, so the gates of each facing pair of macros hang from a
-buffer of their own, fed from a second buffer at the ``clk`` pin beside the
-root. An ICGx5 with its pin takes about 46 ps at SS. The clock tree check keeps the macro pins in its slew limit and fails
+reach the south edge too late, so the gates of each facing pair of macros
+hang from a buffer of their own, and both pair buffers from a feed buffer on
+the root net at the die centre, beside the half buffers. An ICGx5 with its
+pin takes about 46 ps at SS, and the pins come about 50 ps ahead of the
+registers. The clock tree check keeps the macro pins in its slew limit and fails
 a macro pin that is clocked after the register mean.
 
 Scan order
@@ -81,7 +82,8 @@ routed revision meets setup with +14.5 ps at SS and hold with +6.6 ps at FF,
 draws 60.5 mW on the workload against release 2.0's 80.4 mW (estimate), and
 keeps 583 hold buffers on scan paths against 1,229 (runs lp-route-2 and
 lp-sign-1, *Low-power revision: closure*). The macro clock pins arrive at
-140.8 to 143.7 ps at SS, 57 to 60 ps ahead of the register mean. The feed's
-buffer at the ``clk`` pin leaves 98 ps of slew at the far end of its net and
-loads the clock port, which the clock slew and timing view checks find; the
-next tree takes the feed from the root net with a repeater halfway.
+140.8 to 143.7 ps at SS, 57 to 60 ps ahead of the register mean. That layout fed
+the pair buffers from a second buffer at the ``clk`` pin, which left 98 ps of
+slew at the far end of its net and loaded the clock port, so the clock slew
+and timing view checks failed. The feed from the root net replaced it (run
+lp-cts-4) and has not been routed yet.

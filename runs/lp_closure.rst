@@ -64,7 +64,8 @@ of the two pair buffers ``clk_bank``, at the far end of the 90 um net from
 the buffer at the ``clk`` pin: 97.1 and 91.5 ps at SS, 97.7 and 91.5 ps at
 TT and 96.1 and 90.2 ps at FF, against 80 ps. The tree stage's reports
 measured the macro pins and not that net. A repeater halfway along it is the
-fix.
+fix, or a feed that does not start at the pin (run lp-cts-4, *Low-power
+revision: trials*).
 
 Workload pulses
 ---------------
@@ -249,8 +250,8 @@ cell, against 5.1 to 5.4 ps in the releases and the grade, and the
 reference register and the data ports give the rest back. The ``clk`` port
 now drives the second buffer of the bank feed beside the root, so the
 specified BUFx2 driver sees more load, and the views take the clock pin as
-an ideal edge. Feeding the bank chain from the root net beside the root, as
-one more small load there, removes that load from the port.
+an ideal edge. A feed from the root net removes that load from the port
+(run lp-cts-4).
 
 The four-state run passes, but the bank clock assertion reports 32,712
 failures in it: in Icarus the assertion's toggles start unknown and never
@@ -265,8 +266,9 @@ Still open
 
 - Clock slew at the inputs of the two pair buffers of the bank feed (97.7 ps
   against 80 ps), and the views check at SS, both from the bank feed's
-  buffer at the ``clk`` pin: the next tree takes the feed from the root net
-  beside the root and puts a repeater halfway to the pairs.
+  buffer at the ``clk`` pin: the tree script of commit ``5ed51eb`` feeds the
+  pair buffers from the root net at the die centre (run lp-cts-4), which has
+  not been routed yet.
 - Scan hold buffers: 583 against the aim of 400, after three orders
   (*Low-power revision: trials*).
 - The assertion's reports in the four-state run, as above.

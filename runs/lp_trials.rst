@@ -194,7 +194,7 @@ buffer at the ``clk`` pin to the two pair buffers left 97.7 ps of slew at
 their inputs, and the extra buffer on the ``clk`` port moved the timing
 views at SS by 9.51 ps. The tree script now hangs the pair buffers from a
 feed buffer at the die centre on the root net, beside the half buffers
-(commit ``REPLACE_TREE_COMMIT``). Run lp-cts-4 ran that tree stage alone on
+(commit ``5ed51eb``). Run lp-cts-4 ran that tree stage alone on
 lp-trial-2's stitched database in a scratch folder (``build/lp_t4``),
 figures on placement parasitics beside lp-cts-3's:
 

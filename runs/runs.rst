@@ -46,6 +46,7 @@ lp-fault-s   6be0dc1  bench FAIL       n/a       n/a       n/a        n/a       
 lp-cts-1     n/a      clock tree       n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
 lp-cts-2     n/a      clock tree       n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
 lp-cts-3     6dfbc9f  clock tree       -118.5    -23.00    n/a        n/a       n/a    185.76 x 92.88 um
+lp-cts-4     5ed51eb  clock tree       n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
 g-trial-3    6dfbc9f  global route     -2.9      -0.004    +14.8 FF   0         n/a    185.76 x 92.88 um
 lp-trial-1   6dfbc9f  global route     +0.7      0         +14.6 FF   0         n/a    185.76 x 92.88 um
 lp-trial-2   e3ecc5a  global route     -0.2      -0.0002   +14.6 FF   0         n/a    185.76 x 92.88 um
@@ -142,4 +143,6 @@ and its figures are the scan order's and the hold buffers' only
 (*Low-power revision: trials*). lp-route-1 stopped in detailed routing,
 lp-route-2 is release 2.1's routed layout, lp-sign-1 its sign-off with
 ``--record`` and lp-checks-1 its own checks, of which clock slew and the
-views at SS failed (*Low-power revision: closure*).
+views at SS failed (*Low-power revision: closure*). lp-cts-4 is the tree
+stage alone with the bank feed from the root net, in a scratch folder
+(*Low-power revision: trials*).

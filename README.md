@@ -207,8 +207,10 @@ release run has been made. Those items stand in `signoff/pending`.
 Open for release 2.1 (*Low-power revision: closure*, "Still open"): the
 two bank feed buffers see 90 to 98 ps of clock slew, and the `clk` port's
 extra load puts the SS views 9.78 ps off; both come from the feed's buffer at
-the `clk` pin, and the next tree takes the feed from the root net with a
-repeater halfway. The scan hold buffers stay at 583 after three orders. The
+the `clk` pin. The tree script of commit `5ed51eb` feeds the pair buffers
+from the root net at the die centre instead (run lp-cts-4: worst tree slew
+78.4 ps on placement parasitics, pins 48 to 52 ps ahead), which has not been
+routed yet, so the committed scripts no longer give lp-route-2's layout. The scan hold buffers stay at 583 after three orders. The
 bank clock assertion reports failures in the four-state run, whose fix
 changes the synthesized netlist. The fresh-clone `make signoff` of all four
 configurations and the release run have not been run.
