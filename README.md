@@ -326,7 +326,10 @@ command, which the project requires and does not contain.
 
 `.ci/run` installs what the checks need and calls `make ci`, which took 16
 minutes in a fresh clone of commit `edc0ba9` with an empty HOME (11 passed,
-0 failed), and passed in 15.6 minutes on commit `520b387`. Stages are redone when the content of their inputs
+0 failed), and passed in 15.6 minutes on commit `520b387`. With release 2.1's runs added it passed in 39.1
+minutes in a fresh clone of commit `1bb081a` (14 passed, 0 failed), over the
+20-minute aim; the function runs of four configurations now share the
+machine with the placement. Stages are redone when the content of their inputs
 changes. `THREADS` (default 8) pins the thread count. A release is
 `make signoff` followed by `signoff run signoff/cowslip_tr.toml --release`,
 `signoff run signoff/cowslip_tr_eco1.toml --release` and `signoff run
