@@ -47,21 +47,23 @@
      .ren_in    (read_enable),
      .wen_in    (write_enable),
      .raddr_in  (read_address),
-@@ -20,4 +39,41 @@
+@@ -20,4 +39,45 @@
      .rdata_out (read_data)
    );
  
 +  // bank clock check
 +  // An open gate changes no output, because the macro ignores an edge whose enable is low, so each
 +  // clock pin is held to pulse in exactly the cycles whose enable is high. Pulses are counted by a
-+  // toggle and compared in the low phase, from the second falling edge on.
++  // toggle and compared in the low phase, from the second falling edge on. The toggles and their
++  // copies are two-state, so that they start known in a four-state simulation too, and a cycle whose
++  // enable is still unknown is not judged.
 +  logic       write_due;
 +  logic       read_due;
-+  logic       write_toggle;
-+  logic       read_toggle;
-+  logic       write_toggle_seen;
-+  logic       read_toggle_seen;
-+  logic [1:0] armed;
++  bit         write_toggle;
++  bit         read_toggle;
++  bit         write_toggle_seen;
++  bit         read_toggle_seen;
++  bit   [1:0] armed;
 +
 +  always @(posedge clk) begin
 +    write_due <= write_enable | scan_en;
@@ -78,9 +80,11 @@
 +
 +  always @(negedge clk) begin
 +    if (armed[1]) begin
-+      assert ((write_toggle != write_toggle_seen) == write_due)
++      assert ($isunknown(write_due)
++              || (write_toggle != write_toggle_seen) == write_due)
 +        else $error("bank wclk pulses %0s its write enable", write_due ? "missing for" : "without");
-+      assert ((read_toggle != read_toggle_seen) == read_due)
++      assert ($isunknown(read_due)
++              || (read_toggle != read_toggle_seen) == read_due)
 +        else $error("bank rclk pulses %0s its read enable", read_due ? "missing for" : "without");
 +    end
 +    write_toggle_seen <= write_toggle;

@@ -27,5 +27,11 @@ grep -v '^FOURSTATE' "$out/simulation.log" | head -20
 
 verdict=$(grep '^FOURSTATE \(PASS\|FAIL\)' "$out/simulation.log" | tail -1)
 [ -n "$verdict" ] || fail "the simulation ended without a verdict (exit $status), see $out/simulation.log"
+# an assertion in the design ($error) fails the run even where every output matched
+errors=$(grep -c '^ERROR: ' "$out/simulation.log")
+if [ "$errors" -gt 0 ]; then
+  grep -m 3 -A1 '^ERROR: ' "$out/simulation.log"
+  fail "$errors assertion errors in the design, see $out/simulation.log"
+fi
 echo "$verdict"
 [ $status -eq 0 ] && [[ $verdict == "FOURSTATE PASS"* ]]
