@@ -13,8 +13,8 @@ eco: $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/cowslip_tr.v $(ECO_FINAL_ODB) $
 
 $(ECO_BUILD)/%/inputs.sha256: pnr-force
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out pnr-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out pnr-force,$^) > $@.$(NEW)
+	@if cmp -s $@.$(NEW) $@; then rm $@.$(NEW); else mv $@.$(NEW) $@; fi
 
 # patched copy of the sources, with the cases of release 1.1 generated in it, and a design file for
 # sign-off whose paths count from the project's root

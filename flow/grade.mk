@@ -8,12 +8,12 @@ GRADE_CLK_NS := 0.833333
 
 $(GRADE_BUILD)/%/inputs.sha256: pnr-force
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out pnr-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out pnr-force,$^) > $@.$(NEW)
+	@if cmp -s $@.$(NEW) $@; then rm $@.$(NEW); else mv $@.$(NEW) $@; fi
 
 $(GRADE_BUILD)/patch/settings: pnr-force
 	@mkdir -p $(@D)
-	@echo "GRADE_CLK_NS=$(GRADE_CLK_NS)" > $@.new
+	@echo "GRADE_CLK_NS=$(GRADE_CLK_NS)" > $@.$(NEW)
 	$(replace_if_changed)
 
 # release 1.1's sources at the grade's clk period, with their cases generated at that period, and a

@@ -18,8 +18,8 @@ grade-trial: $(GRADE_OUTLINE) $(ECO_BUILD)/synth/cowslip_tr.v
 # the core of release 1.0's floorplan, not one sized from the grade's netlist, so that the die and pins stay
 $(GRADE_OUTLINE): build/cowslip_tr/floorplan/cowslip_tr.odb flow/outline.tcl
 	@mkdir -p $(@D)
-	OUTLINE_ODB=$< OUTLINE_FILE=$@.new $(OPENROAD) -no_init -no_splash -exit flow/outline.tcl > /dev/null
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	OUTLINE_ODB=$< OUTLINE_FILE=$@.$(NEW) $(OPENROAD) -no_init -no_splash -exit flow/outline.tcl > /dev/null
+	@if cmp -s $@.$(NEW) $@; then rm $@.$(NEW); else mv $@.$(NEW) $@; fi
 
 GRADE_REPAIR_INPUTS = flow/grade_repair.tcl flow/pnr_setup.tcl $(GRADE_SDC) /opt/signoff/sdc.tcl \
   $(PNR_PLATFORM)/setRC.tcl $(PNR_LIBS) $(CTS_FAST_LIBS)

@@ -8,12 +8,12 @@ LP_NETLIST := $(LP_BUILD)/synth_patched/cowslip_tr.v
 
 $(LP_BUILD)/%/inputs.sha256: pnr-force
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out pnr-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out pnr-force,$^) > $@.$(NEW)
+	@if cmp -s $@.$(NEW) $@; then rm $@.$(NEW); else mv $@.$(NEW) $@; fi
 
 $(LP_BUILD)/patch/settings: pnr-force
 	@mkdir -p $(@D)
-	@echo "GRADE_CLK_NS=$(GRADE_CLK_NS)" > $@.new
+	@echo "GRADE_CLK_NS=$(GRADE_CLK_NS)" > $@.$(NEW)
 	$(replace_if_changed)
 
 # the grade's sources with the bank clock gates on top of the lock change, their cases at the grade's period

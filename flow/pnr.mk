@@ -30,8 +30,8 @@ place: $(BUILD_DIR)/place/cowslip_tr.odb $(BUILD_DIR)/place/cowslip_tr.png
 # reruns on a changed input and not on a touched one
 $(BUILD_DIR)/%/inputs.sha256: pnr-force
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out pnr-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out pnr-force,$^) > $@.$(NEW)
+	@if cmp -s $@.$(NEW) $@; then rm $@.$(NEW); else mv $@.$(NEW) $@; fi
 
 $(BUILD_DIR)/floorplan/inputs.sha256: $(PNR_FLOORPLAN_INPUTS)
 $(BUILD_DIR)/pdn/inputs.sha256: $(PNR_PDN_INPUTS)
