@@ -193,8 +193,64 @@ What was not checked
 --------------------
 
 Only the write gate was planted. A stuck read gate was not run, although
-the read check at line 72 is built in the same way. Each run stops at the
-first failed assertion, so these runs cannot say whether the bench's own
-output check would also have caught the shut gate. The fault runs made the
+the read check, the wrapper's second assertion, is built in the same way.
+Each run stops at the first failed assertion, so these runs cannot say
+whether the bench's own output check would also have caught the shut gate. The fault runs made the
 design and bench checks only, and gate-level simulation and the logic,
 timing and layout checks were part of none of the three runs.
+
+Four-state run and the bank clock check
+---------------------------------------
+
+In run lp-checks-1 the four-state run of the revision (``scripts/fourstate.sh``
+in Icarus, on the patched RTL) ended with ``FOURSTATE PASS`` but printed
+32,712 assertion errors from the bank clock check. The check's toggles were
+four-state variables, which start unknown in Icarus; a toggle that inverts an
+unknown value stays unknown, so every comparison was unknown and every
+immediate assertion failed. Verilator, which runs the bench, is two-state, so
+the bench never saw it. ``scripts/fourstate.sh`` also judged only the outputs
+and let the errors pass.
+
+Commit ``f42013c`` changes both:
+
+- The toggles, their copies and the arming bits are two-state (``bit``), so
+  they start at zero in both simulators, and a cycle whose sampled enable is
+  still unknown is not judged (``$isunknown(write_due) || ...``). In the
+  two-state bench nothing changes.
+- ``scripts/fourstate.sh`` fails on any ``ERROR:`` line of the design in the
+  simulation log, even where every output matched.
+
+The synthesized netlist of the patched RTL is byte-identical to the one that
+runs lp-route-2 and lp-sign-1 used (``cmp`` of the two files), since synthesis
+drops the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - run (commit ``f42013c``)
+     - RTL
+     - result
+   * - lp-fourstate-2
+     - revision
+     - ``FOURSTATE PASS``: 4,088 ``clk`` cycles, no assertion error
+   * - lp-fourstate-open
+     - write gate stuck open
+     - ``FOURSTATE FAIL``: 13,304 assertion errors (outputs all matched)
+   * - lp-fourstate-shut
+     - write gate stuck shut
+     - ``FOURSTATE FAIL``: 3,044 assertion errors, and 13,714 unknown or
+       unexpected output values
+   * - rel-fourstate
+     - release 1.0
+     - ``FOURSTATE PASS``, as before
+
+The open gate changes no output, so before this commit the four-state run
+passed with it; now the assertion fails it. The bench fault runs were made
+again on this commit's patch in the same way as above (runs lp-fault-open-2
+and lp-fault-shut-2): each gave ``SIGNOFF FAIL`` with bench ``0 of 12 items
+passed``, every run stopping on one assertion at the same times as in
+lp-fault-open and lp-fault-shut (2 ns in every run; 29 ns to 2,464 ns).
+
+A cycle whose enable is unknown in a four-state run is not judged; how many
+such cycles the run has was not counted.

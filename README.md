@@ -307,7 +307,7 @@ command, which the project requires and does not contain.
 | `make bench` | the testbench through `signoff` |
 | `make final` | every stage to the routed database, its netlist and GDS (`make route-repair` is release 1.0's repair round) |
 | `make views` | GDS, LEF, Liberty for SS and FF, netlist, SPEF and SDC, and the LEF check of the reserved M7 groups |
-| `make signoff` | both releases, the 1.2 GHz grade and release 2.1 from a clean checkout, the `signoff` command on each, and the own checks on each final database and its views |
+| `make signoff` | both releases, the 1.2 GHz grade and release 2.1 from a clean checkout, the `signoff` command on each, and the own checks on each final database and its views; release 2.1 in a lane of its own beside the others once release 1.0's floorplan is built (log in `build/lanes/lp.log`) |
 | `make eco` | release 1.1: the patched copy, its synthesis, the change on release 1.0's final database, and its views |
 | `make eco-bench` | release 1.1's bench through `signoff` |
 | `make eco-checks` | the own checks on release 1.1's final database and views, and the comparison of its LEF with release 1.0's |
@@ -326,17 +326,22 @@ command, which the project requires and does not contain.
 
 `.ci/run` installs what the checks need and calls `make ci`, which took 16
 minutes in a fresh clone of commit `edc0ba9` with an empty HOME (11 passed,
-0 failed), and passed in 15.6 minutes on commit `520b387`. With release 2.1's runs added it passed in 39.1
-minutes in a fresh clone of commit `1bb081a` (14 passed, 0 failed), over the
-20-minute aim; the function runs of four configurations now share the
-machine with the placement. Stages are redone when the content of their inputs
-changes. `THREADS` (default 8) pins the thread count. A release is
-`make signoff` followed by `signoff run signoff/cowslip_tr.toml --release`,
-`signoff run signoff/cowslip_tr_eco1.toml --release` and `signoff run
-signoff/cowslip_tr_1200.toml --release`. CI runs release
-1.1's and the 1.2 GHz grade's bench, coverage and mutants beside release
-1.0's, and the grade's early checks. The bench clock and the reset trials
-follow the `clk` period of the design file.
+0 failed), and passed in 15.6 minutes on commit `520b387`. With release
+2.1's runs added it passed in 39.1 minutes in a fresh clone of commit
+`1bb081a` (14 passed, 0 failed), with the function runs of four
+configurations after the placement. Since commit `932eb57` they run in lanes
+beside release 1.0's placement: run ci-10 passed in a fresh clone of that
+commit with an empty HOME, 14 passed and 0 failed, in 23.2 minutes, at the
+lowest scheduling priority while run clean-9 and run lp-route-3 shared the
+machine; an idle machine was not measured. Stages are redone when the content
+of their inputs changes. `THREADS` (default 8) pins the thread count. A
+release is `make signoff` followed by `signoff run signoff/cowslip_tr.toml
+--release`, `signoff run signoff/cowslip_tr_eco1.toml --release`, `signoff
+run signoff/cowslip_tr_1200.toml --release` and `signoff run
+signoff/cowslip_tr_1200_lp.toml --release`. CI runs release 1.1's, the 1.2
+GHz grade's and release 2.1's bench, coverage and mutants beside release
+1.0's, and the early checks of the grade and of release 2.1. The bench
+clock and the reset trials follow the `clk` period of the design file.
 
 ## Documents
 
