@@ -253,13 +253,61 @@ specified BUFx2 driver sees more load, and the views take the clock pin as
 an ideal edge. A feed from the root net removes that load from the port
 (run lp-cts-4).
 
-The four-state run passes, but the bank clock assertion reports 32,712
-failures in it: in Icarus the assertion's toggles start unknown and never
-become known, so its comparison is unknown in every cycle. Verilator's
-two-state bench is not affected. A toggle that steps to a known value, and
-an assertion that waits for known values, clear the reports; that change
-alters the synthesized netlist (62,494 cells against 62,347, though the
-assertion is not synthesized), so it waits for the next layout.
+The four-state run passed, but the bank clock assertion reported 32,712
+failures in it: in Icarus the assertion's toggles started unknown and never
+became known, so its comparison was unknown in every cycle. Verilator's
+two-state bench was not affected. Commit ``f42013c`` makes the toggles
+two-state and makes the four-state run fail on any assertion error; the
+synthesized netlist stays byte-identical (*Low-power revision: function*,
+"Four-state run and the bank clock check").
+
+Run lp-route-3: the bank feed from the root net
+-----------------------------------------------
+
+Commit ``5ed51eb`` feeds the two pair buffers of the bank gates from a
+``BUFx16f`` on the root net at the die centre (``clk_bank_feed``) instead of
+a second buffer at the ``clk`` pin (run lp-cts-4, *Low-power revision:
+trials*). Run lp-route-3 ran ``make lp THREADS=8`` from the tree stage on,
+with the scripts of commit ``f42013c``, on the placement and stitch of
+lp-route-2's build, since the synthesized netlist of ``f42013c`` is
+byte-identical. The tree took 3 minutes; the stages through the views took
+2 hours in all beside other runs.
+
+On global route the setup slack at SS was -30.4 ps before the stage's repair
+and +0.7 ps after it, with +14.6 ps of hold at FF and 1,375 hold buffers
+(scan 568, functional 805). The route stage gave 0 router violations at
++20.8 ps setup at SS and +4.9 ps hold at FF on its own extraction; the
+final database has 70,135 cells, 3.93% of them SLVT.
+
+=============================  ===========================  ===========================
+figure, final database         lp-route-2 (feed at pin)     lp-route-3 (feed from root)
+=============================  ===========================  ===========================
+register mean, SS / FF         201.0 / 135.9 ps             194.9 / 133.9 ps
+macro clock pin, SS            140.8 to 143.7 ps            145.4 to 147.6 ps
+pin about the mean, SS         -60.1 to -57.3 ps            -49.6 to -47.4 ps
+pin about the mean, FF         -40.1 to -37.3 ps            -35.4 to -33.4 ps
+pin slew, SS / FF              44.5 to 46.0 / 23.4 to 24.9  44.6 to 46.0 / 23.4 to 24.9
+gate enable setup slack, SS    +142.3 ps                    +146.1 ps
+worst tree pin slew            97.7 ps (feed buffers)       66.2 ps (a quadrant buffer)
+hold buffers, scan / all       583 / 1,394                  577 / 1,388
+scan wire, all chains          7,428 um (106.0%)            7,421 um (105.9%)
+=============================  ===========================  ===========================
+
+Run lp-checks-2 (``make lp-checks`` on lp-route-3's final database and
+views, after ``make lp`` had rebuilt the source copy at ``f42013c`` and
+found every stage up to date) passed every own check: four-state with no
+assertion error, SLVT 3.93%, broadcast fanout 15, every stage timed, clock
+tree in both modes at SS and FF, clock slew in both modes at SS, TT and FF
+(worst 66.2 ps at ``clk_quadrant2_011769/A``, 0 pins over 80 ps), scan
+shift through 8 chains in 2,696 cycles, views at SS (worst remainder
++5.77 ps, ``out_*`` setup) and at FF, reserved M7 groups, floorplan and
+scan targets, and the LEF byte-identical to release 1.0's. Both failures of
+lp-checks-1 came from the feed's buffer at the ``clk`` pin, and both are
+gone with it. ``scripts/bank_pulses.sh`` at ``f42013c`` gave the same pulse
+counts as above (``BANK PULSES PASS``).
+
+No sign-off run was made on lp-route-3's build: the release layout is the
+one that ``make signoff`` builds in a fresh clone (below).
 
 Still open
 ----------

@@ -231,24 +231,24 @@ drops the check.
    * - run (commit ``f42013c``)
      - RTL
      - result
-   * - lp-fourstate-2
+   * - lp-4state-2
      - revision
      - ``FOURSTATE PASS``: 4,088 ``clk`` cycles, no assertion error
-   * - lp-fourstate-open
+   * - lp-4state-o
      - write gate stuck open
      - ``FOURSTATE FAIL``: 13,304 assertion errors (outputs all matched)
-   * - lp-fourstate-shut
+   * - lp-4state-s
      - write gate stuck shut
      - ``FOURSTATE FAIL``: 3,044 assertion errors, and 13,714 unknown or
        unexpected output values
-   * - rel-fourstate
+   * - rel-4state
      - release 1.0
      - ``FOURSTATE PASS``, as before
 
 The open gate changes no output, so before this commit the four-state run
 passed with it; now the assertion fails it. The bench fault runs were made
-again on this commit's patch in the same way as above (runs lp-fault-open-2
-and lp-fault-shut-2): each gave ``SIGNOFF FAIL`` with bench ``0 of 12 items
+again on this commit's patch in the same way as above (runs lp-fault-o2
+and lp-fault-s2): each gave ``SIGNOFF FAIL`` with bench ``0 of 12 items
 passed``, every run stopping on one assertion at the same times as in
 lp-fault-open and lp-fault-shut (2 ns in every run; 29 ns to 2,464 ns).
 

@@ -55,6 +55,14 @@ lp-route-1   ce9c279  detailed route   n/a       n/a       n/a        0         
 lp-route-2   5117274  routed           +14.5     0         +6.6 FF    0         0      185.76 x 92.88 um
 lp-sign-1    5117274  SIGNOFF PASS     +14.5     0         +6.6 FF    0         0      185.76 x 92.88 um
 lp-checks-1  5117274  checks FAIL      +14.5     0         +6.6 FF    0         0      185.76 x 92.88 um
+lp-4state-2  f42013c  four-state PASS  n/a       n/a       n/a        n/a       n/a    n/a
+lp-4state-o  f42013c  four-state FAIL  n/a       n/a       n/a        n/a       n/a    n/a
+lp-4state-s  f42013c  four-state FAIL  n/a       n/a       n/a        n/a       n/a    n/a
+lp-fault-o2  f42013c  bench FAIL       n/a       n/a       n/a        n/a       n/a    n/a
+lp-fault-s2  f42013c  bench FAIL       n/a       n/a       n/a        n/a       n/a    n/a
+ci-10        932eb57  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
+lp-route-3   f42013c  routed           +20.8     0         +4.9 FF    0         n/a    185.76 x 92.88 um
+lp-checks-2  f42013c  checks PASS      +20.8     0         +4.9 FF    0         n/a    185.76 x 92.88 um
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -145,4 +153,11 @@ lp-route-2 is release 2.1's routed layout, lp-sign-1 its sign-off with
 ``--record`` and lp-checks-1 its own checks, of which clock slew and the
 views at SS failed (*Low-power revision: closure*). lp-cts-4 is the tree
 stage alone with the bank feed from the root net, in a scratch folder
-(*Low-power revision: trials*).
+(*Low-power revision: trials*). lp-4state-2, lp-4state-o and lp-4state-s are the four-state
+run of release 2.1's RTL and of its two planted gate faults, and lp-fault-o2
+and lp-fault-s2 the bench fault runs again, after the check's four-state fix
+(*Low-power revision: function*). ci-10 is CI (``.ci/run``) in a fresh clone
+with the function runs in lanes, 14 passed in 23.2 minutes beside other runs.
+lp-route-3 is release 2.1's layout with the bank feed from the root net, its
+slack from the route stage's own extraction, and lp-checks-2 its own checks,
+all passed (*Low-power revision: closure*).
