@@ -272,22 +272,26 @@ for its low-power revision (release 2.1).
      - runs lp-cts-1 to lp-cts-3 and lp-trial-2 (*Low-power revision:
        trials*): pins 61 to 69 ps ahead of the register mean at SS and 39
        to 45 ps at FF with 44 to 47 ps of slew, no macro input hold buffer;
-       the clock tree check of run lp-checks-1 on the final database
-       (*Low-power revision: closure*), whose clock slew check failed at
-       97.7 ps on the feed from the ``clk`` pin that lp-route-2 used; run
-       lp-cts-4 with the feed from the root net (78.4 ps worst on placement
-       parasitics), not yet routed
+       run lp-checks-1 (*Low-power revision: closure*), whose clock slew
+       check failed at 97.7 ps on the feed from the ``clk`` pin that
+       lp-route-2 used; the clock tree and clock slew checks of run
+       lp-checks-2 on the routed feed from the root net (lp-route-3): pins
+       47.4 to 49.6 ps ahead at SS, 44.6 to 46.0 ps of slew, worst tree pin
+       66.2 ps
    * - DR-29
      - A gate stuck open changes no output, so its mutant survives the
        locked bench.
      - medium
      - The wrapper holds a simulation assertion that each macro clock pin
        pulses in exactly the cycles whose enable is high.
-     - runs lp-fault-open and lp-fault-shut (*Low-power revision:
+     - runs lp-fault-open and lp-fault-shut, and lp-fault-o2 and
+       lp-fault-s2 after the check's four-state fix (*Low-power revision:
        function*): the assertion stops all 12 bench runs of each planted
-       fault; run lp-function: mutants 30 of 30 and 20 of 20 (the mutant
-       runs simulate the RTL without assertions); ``scripts/bank_pulses.sh``
-       on the workload, pulses equal to enabled cycles on every pin
+       fault; runs lp-4state-o and lp-4state-s: the four-state run fails on
+       each fault's assertion errors; run lp-function: mutants 30 of 30 and
+       20 of 20 (the mutant runs simulate the RTL without assertions);
+       ``scripts/bank_pulses.sh`` on the workload, pulses equal to enabled
+       cycles on every pin
    * - DR-30
      - A stitch made before the tree leaves the direction of each crossing
        between gate branches to chance, which puts the aim of 400 scan hold

@@ -598,9 +598,10 @@ Release 2.1, ``cowslip_tr_1200_lp``, is the 1.2 GHz grade with the clocks of
 the history banks gated inside the macro (*Low-power revision of the 1.2 GHz
 grade*). ``make lp`` writes its database, DEF, netlist and GDS under
 ``build/cowslip_tr_1200_lp/final/`` and the same set of views as the grade
-under ``build/cowslip_tr_1200_lp/views/``. The figures below come from run
-lp-route-2 (commit ``5117274``), its sign-off run lp-sign-1 and its own
-checks lp-checks-1. Release 2.1 is not signed off yet (README).
+under ``build/cowslip_tr_1200_lp/views/``. The figures below come from the
+layout that ``make signoff`` built in a fresh clone of commit ``8a67455``
+and its sign-off (run clean-9), whose DEF, netlist and views equal those of
+run lp-route-3, on which every own check passed (run lp-checks-2).
 
 Nothing that an integrator places or connects changes. The LEF is
 byte-identical to release 1.0's, so outline, pins, pin order, reserved M7
@@ -612,22 +613,23 @@ inside the macro and add no port, constraint or mode.
 ==============================  ===========================  ===========================
 item                            1.2 GHz grade                release 2.1
 ==============================  ===========================  ===========================
-``clk`` insertion at SS         163.0 / 192.5 / 214.8 ps     173.9 / 201.0 / 217.5 ps
-``clk`` insertion at FF         113.4 / 131.6 / 147.7 ps     118.6 / 135.9 / 148.1 ps
-``clk`` skew at SS / FF         51.7 / 34.3 ps               43.6 / 29.5 ps
-port registers about the mean   -29.5 to +15.6 ps (SS)       -19.0 to +8.8 ps (SS)
-power, workload (estimate)      80.4 mW                      60.5 mW
+``clk`` insertion at SS         163.0 / 192.5 / 214.8 ps     168.3 / 194.9 / 211.0 ps
+``clk`` insertion at FF         113.4 / 131.6 / 147.7 ps     117.0 / 133.9 / 146.1 ps
+``clk`` skew at SS / FF         51.7 / 34.3 ps               42.7 / 29.1 ps
+port registers about the mean   -29.5 to +15.6 ps (SS)       -18.5 to +9.7 ps (SS)
+power, workload (estimate)      80.4 mW                      60.7 mW
 static IR drop, worst rail      1.30%                        0.64%
 scan chains                     672 (six), 673, and 168      672 (six), 673, and 168
 ==============================  ===========================  ===========================
 
-The chip's clock tree matches release 2.1's mean ``clk`` insertion, 8.5 ps
+The chip's clock tree matches release 2.1's mean ``clk`` insertion, 2.4 ps
 later at SS than the grade's. The scan chains keep their lengths, pins and
 output polarity, and their flops are ordered anew, so test patterns are
 generated for release 2.1's own chains. The power and IR figures rest on the
 SRAM's typical-only view and the specification's 3 mW per SRAM. That view
 charges every clock edge, while a real macro gates its own clock on its
 enables, so the saving in silicon would be smaller than the view shows. The
-timing views at SS differ from the block by up to 9.78 ps beyond the
-derate's share (``out_*`` setup), which is more than the 6 ps that the
-releases and the grade meet (*Low-power revision: closure*).
+timing views at SS differ from the block by up to 5.77 ps beyond the
+derate's share (``out_*`` setup), and at FF by up to 2.55 ps, within the
+own check's 6 ps as in the releases and the grade (run lp-checks-2,
+*Low-power revision: closure*).

@@ -78,12 +78,12 @@ Closure
 routed-repair and final scripts, and writes the views. The trial judged the
 bank clocks, the gate enables, the hold buffers by class, the scan wire and
 the power before routing (run record *Low-power revision: trials*). The
-routed revision meets setup with +14.5 ps at SS and hold with +6.6 ps at FF,
-draws 60.5 mW on the workload against release 2.0's 80.4 mW (estimate), and
-keeps 583 hold buffers on scan paths against 1,229 (runs lp-route-2 and
-lp-sign-1, *Low-power revision: closure*). The macro clock pins arrive at
-140.8 to 143.7 ps at SS, 57 to 60 ps ahead of the register mean. That layout fed
-the pair buffers from a second buffer at the ``clk`` pin, which left 98 ps of
-slew at the far end of its net and loaded the clock port, so the clock slew
-and timing view checks failed. The feed from the root net replaced it (run
-lp-cts-4) and has not been routed yet.
+routed revision meets setup with +20.8 ps at SS and hold with +4.9 ps at FF,
+draws 60.7 mW on the workload against release 2.0's 80.4 mW (estimate), and
+keeps 577 hold buffers on scan paths against 1,229 (run clean-9 and run
+lp-route-3, *Low-power revision: closure*). The macro clock pins arrive at
+145.4 to 147.6 ps at SS, 47 to 50 ps ahead of the register mean, with at
+most 66.2 ps of slew on any tree pin. A first layout fed the pair buffers
+from a second buffer at the ``clk`` pin (run lp-route-2), which left 98 ps
+of slew at the far end of its net and loaded the clock port, so the clock
+slew and timing view checks failed; the feed from the root net replaced it.

@@ -34,7 +34,9 @@ byte-identical to release 1.0's.
 
 .. figure:: lp_routed.png
 
-   Run lp-route-2, the routed revision. Registers are coloured by unit:
+   The routed revision of runs lp-route-3 and clean-9, which have the same
+   DEF (``flow/layout_image.tcl``; it replaces lp-route-2's picture, which
+   stays in the file's history). Registers are coloured by unit:
    green the X interpolators (north), yellow the Y interpolators (south),
    turquoise the NCO, brown the detector, orange the averager, pink the
    CORDIC, olive the loop filter and blue the input, output, APB and
@@ -136,36 +138,44 @@ Run lp-sign-1 (``signoff run signoff/cowslip_tr_1200_lp.toml -j 7
 
   SIGNOFF PASS cowslip_tr_1200_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-and wrote its figures to ``runs/signoff.csv``.
+and wrote its figures to ``runs/signoff.csv``. The column clean-9 is the
+sign-off that ``make signoff`` made in a fresh clone of commit ``8a67455``
+on that clone's own build of the revision, whose tree feeds the bank gates
+from the root net (run clean-9, below)::
 
-=====================================  ===========================  ===========================
-figure                                 release 2.0 (g-sign-3)       release 2.1 (lp-sign-1)
-=====================================  ===========================  ===========================
-setup slack, func, SS / TT / FF        +22.2 / +227.2 / +270.0 ps   +14.5 / +236.7 / +277.1 ps
-hold slack, func, SS / TT / FF         +35.0 / +16.8 / +6.2 ps      +34.4 / +17.7 / +6.6 ps
-setup / hold slack, shift, SS / FF     +547.3 / +6.2 ps             +518.7 / +6.6 ps
-port skew, ``clk`` at SS               29.5 ps (41.7 allowed)       19.0 ps (41.7 allowed)
-clock insertion mean and skew, SS      192.5 ps, 51.7 ps            201.0 ps, 43.6 ps
-placed cells, cell area                70,589, 8,941.6 um2          69,865, 8,898.4 um2
-wire length                            220,122 um                   220,920 um
-IR drop, worst rail (estimate)         1.30%                        0.64%
-DRC, LVS                               0, pass                      0 (40 of 200 windows), pass
-bench, gate-level bench at 834 ps      16 of 16, 24 of 24           16 of 16, 24 of 24
-coverage, mutants                      100%, 30 of 30 and 20 of 20  100%, 30 of 30 and 20 of 20
-=====================================  ===========================  ===========================
+  SIGNOFF PASS cowslip_tr_1200_lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its record check compared its 18 main figures with lp-sign-1's, within 2%.
+
+=====================================  ===========================  ===========================  ===========================
+figure                                 release 2.0 (g-sign-3)       release 2.1 (lp-sign-1)      release 2.1 (clean-9)
+=====================================  ===========================  ===========================  ===========================
+setup slack, func, SS / TT / FF        +22.2 / +227.2 / +270.0 ps   +14.5 / +236.7 / +277.1 ps   +20.8 / +239.3 / +277.6 ps
+hold slack, func, SS / TT / FF         +35.0 / +16.8 / +6.2 ps      +34.4 / +17.7 / +6.6 ps      +34.0 / +18.6 / +4.9 ps
+setup / hold slack, shift, SS / FF     +547.3 / +6.2 ps             +518.7 / +6.6 ps             +516.5 / +4.9 ps
+port skew, ``clk`` at SS               29.5 ps (41.7 allowed)       19.0 ps (41.7 allowed)       18.5 ps (41.7 allowed)
+clock insertion mean and skew, SS      192.5 ps, 51.7 ps            201.0 ps, 43.6 ps            194.9 ps, 42.7 ps
+placed cells, cell area                70,589, 8,941.6 um2          69,865, 8,898.4 um2          70,135, 8,927.9 um2
+wire length                            220,122 um                   220,920 um                   221,124 um
+IR drop, worst rail (estimate)         1.30%                        0.64%                        0.64%
+DRC, LVS                               0, pass                      0 (40 of 200 windows), pass  0 (40 of 200 windows), pass
+bench, gate-level bench at 834 ps      16 of 16, 24 of 24           16 of 16, 24 of 24           16 of 16, 24 of 24
+coverage, mutants                      100%, 30 of 30 and 20 of 20  100%, 30 of 30 and 20 of 20  100%, 30 of 30 and 20 of 20
+=====================================  ===========================  ===========================  ===========================
 
 Power on the workload at 1.2 GHz, from sign-off's parts (estimates on the
 SRAM's typical-only view with the specification's 3 mW per SRAM):
 
-=============  ===========  ===========
-part           release 2.0  release 2.1
-=============  ===========  ===========
-total          80.4 mW      60.5 mW
-SRAMs          38.3 mW      18.5 mW
-clock          6.3 mW       6.4 mW
-internal       not kept     31.9 mW
-leakage        0.6 mW       0.6 mW
-=============  ===========  ===========
+=============  ===========  =================  ===============
+part           release 2.0  release 2.1        release 2.1
+                            (lp-sign-1)        (clean-9)
+=============  ===========  =================  ===============
+total          80.4 mW      60.5 mW            60.7 mW
+SRAMs          38.3 mW      18.5 mW            18.5 mW
+clock          6.3 mW       6.4 mW             6.4 mW
+internal       not kept     31.9 mW            32.0 mW
+leakage        0.6 mW       0.6 mW             0.6 mW
+=============  ===========  =================  ===============
 
 The four SRAMs draw 1.61 to 1.64 mW each from their view against about
 6.6 mW in release 2.0, which is the 76.8% fewer clock edges, and the eight
@@ -180,44 +190,47 @@ Setup and hold slack at SS on the views' extraction
 (``build/cowslip_tr_1200_lp/final/grade_stages.rpt``) beside release 2.0's
 final database (g-route-3, *Speed grade closure*):
 
-=======  =========  ===========  ===========  ===========
-stage    endpoints  2.0 setup    2.1 setup    2.1 hold
-=======  =========  ===========  ===========  ===========
-I0       194        225.4        222.1        36.5
-I1       387        327.7        374.2        37.9
-F1       1722       25.8         27.0         35.4
-F2       1594       25.6         25.6         38.5
-F3       1274       25.1         23.9         37.1
-F4       538        25.8         24.8         39.2
-R1       530        56.9         104.8        39.0
-D1       391        22.2         14.5         38.8
-D2       83         28.9         27.5         47.6
-A1       511        30.9         30.3         39.3
-A2       77         22.2         24.6         43.6
-C1       90         25.5         25.7         43.7
-C2       117        24.4         19.9         40.6
-C3       123        37.4         33.2         41.5
-C4       123        36.3         36.5         39.9
-C5       123        28.3         35.0         40.1
-C6       123        34.9         34.8         41.9
-C7       123        33.6         29.8         40.0
-C8       91         30.2         32.5         42.8
-C9       35         86.7         66.1         43.4
-L1       193        26.6         29.7         38.5
-L2       216        29.7         35.4         38.8
-N1       161        33.9         36.7         41.0
-N2       97         31.7         37.0         39.3
-B1       194        147.8        274.0        39.8
-B2       306        96.6         163.7        40.6
-slips    68         48.0         38.7         41.2
-CDC      224        141.2        79.0         38.8
-APB      312        678.6        679.3        37.4
-resets   8          709.2        704.9        34.4
-ports    176        151.5        167.1        104.7
-=======  =========  ===========  ===========  ===========
+=======  =========  ===========  ===========  ===========  ===========  ===========
+stage    endpoints  2.0 setup    2.1 setup    2.1 hold     clean-9      clean-9
+                    (g-route-3)  (lp-r-2)     (lp-r-2)     setup        hold
+=======  =========  ===========  ===========  ===========  ===========  ===========
+I0       194        225.4        222.1        36.5         224.1        36.3
+I1       387        327.7        374.2        37.9         368.7        39.7
+F1       1722       25.8         27.0         35.4         29.3         35.0
+F2       1594       25.6         25.6         38.5         24.5         38.0
+F3       1274       25.1         23.9         37.1         24.9         34.0
+F4       538        25.8         24.8         39.2         24.8         39.3
+R1       530        56.9         104.8        39.0         96.8         39.0
+D1       391        22.2         14.5         38.8         24.0         39.1
+D2       83         28.9         27.5         47.6         31.8         47.2
+A1       511        30.9         30.3         39.3         35.5         39.8
+A2       77         22.2         24.6         43.6         24.0         43.5
+C1       90         25.5         25.7         43.7         30.9         43.7
+C2       117        24.4         19.9         40.6         20.8         40.6
+C3       123        37.4         33.2         41.5         29.1         41.5
+C4       123        36.3         36.5         39.9         30.1         39.1
+C5       123        28.3         35.0         40.1         36.1         40.0
+C6       123        34.9         34.8         41.9         33.7         40.9
+C7       123        33.6         29.8         40.0         34.8         39.9
+C8       91         30.2         32.5         42.8         27.4         42.5
+C9       35         86.7         66.1         43.4         66.3         43.5
+L1       193        26.6         29.7         38.5         27.9         38.0
+L2       216        29.7         35.4         38.8         46.5         39.1
+N1       161        33.9         36.7         41.0         37.5         41.0
+N2       97         31.7         37.0         39.3         28.7         39.2
+B1       194        147.8        274.0        39.8         275.1        39.8
+B2       306        96.6         163.7        40.6         164.8        40.6
+slips    68         48.0         38.7         41.2         41.5         41.3
+CDC      224        141.2        79.0         38.8         76.7         39.4
+APB      312        678.6        679.3        37.4         679.1        37.0
+resets   8          709.2        704.9        34.4         704.8        34.4
+ports    176        151.5        167.1        104.7        167.0        104.7
+=======  =========  ===========  ===========  ===========  ===========  ===========
 
 A1 has 511 endpoints against 503, the eight macro clock pins' gates. The
-worst stage is D1 at +14.5 ps.
+worst stage is D1 at +14.5 ps in lp-route-2 (lp-r-2) and C2 at +20.8 ps in
+the fresh clone's layout (clean-9), whose tree feeds the bank gates from the
+root net.
 
 Own checks
 ----------

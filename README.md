@@ -177,43 +177,41 @@ places it on release 1.0's core and closes it with the grade's stages
 (`runs/lp_trials.rst`, `runs/lp_closure.rst`). Its database and views are
 under `build/cowslip_tr_1200_lp/`.
 
-`signoff run signoff/cowslip_tr_1200_lp.toml` gave SIGNOFF PASS (30
-passed) on the layout of run lp-route-2 (commit `5117274`, sign-off run
-lp-sign-1, figures recorded at commit `1bb081a`). Release 2.1 is not
-signed off: own checks fail on clock slew and on the timing views at SS,
-the scan hold-buffer aim is missed, and no fresh-clone `make signoff` or
-release run has been made. Those items stand in `signoff/pending`.
+`make signoff` in a fresh clone of commit `8a67455` (run clean-9) built the
+revision's layout with the bank gates fed from the root net, and
+`signoff run signoff/cowslip_tr_1200_lp.toml` on it gave SIGNOFF PASS (31
+passed). The same layout, built first in this checkout as run lp-route-3
+(commit `f42013c`, the same DEF, netlist, LEF and Liberty views), passed
+every own check (run lp-checks-2). The scan hold-buffer aim is missed
+(577 against 400), and stands in `signoff/pending`.
 
-| release 2.1 target | required | measured (lp-route-2, lp-sign-1, lp-checks-1) | source |
+| release 2.1 target | required | measured (clean-9, lp-checks-2) | source |
 |---|---|---|---|
-| power, workload at 1.2 GHz | <= 64 mW, plan about 61 | 60.5 mW (release 2.0: 80.4), SRAMs 18.5 mW (38.3) | sign-off (estimate) |
+| power, workload at 1.2 GHz | <= 64 mW, plan about 61 | 60.7 mW (release 2.0: 80.4), SRAMs 18.5 mW (38.3) | sign-off (estimate) |
 | macro clock pulses | in the enabled cycles only | equal on all 8 pins, 23.2% of pin-cycles | `scripts/bank_pulses.sh` |
-| setup slack, func, SS / TT / FF | >= 0 | +14.5 / +236.7 / +277.1 ps | sign-off |
-| hold slack, func, SS / TT / FF | >= 0 | +34.4 / +17.7 / +6.6 ps | sign-off |
-| setup / hold slack, shift, SS / FF | >= 0 | +518.7 / +6.6 ps | sign-off |
-| port registers about the mean clock arrival | <= 41.7 ps | 19.0 ps at SS | sign-off |
+| setup slack, func, SS / TT / FF | >= 0 | +20.8 / +239.3 / +277.6 ps | sign-off |
+| hold slack, func, SS / TT / FF | >= 0 | +34.0 / +18.6 / +4.9 ps | sign-off |
+| setup / hold slack, shift, SS / FF | >= 0 | +516.5 / +4.9 ps | sign-off |
+| port registers about the mean clock arrival | <= 41.7 ps | 18.5 ps at SS | sign-off |
 | ports, pins, pin order, outline of release 1.0; LEF | kept; equal | 0 changes; byte-identical | sign-off, own check |
-| macro clock pins | about 50 ps ahead, <= 80 ps slew | 57.3 to 60.1 ps ahead at SS, 44.5 to 46.0 ps slew | own report |
-| clock transition on every tree pin | <= 80 ps | **97.7 ps at 2 bank feed buffers** | own check |
-| timing views against the block | within 6 ps | **9.78 ps at SS**, 4.26 ps at FF | own check |
-| hold buffers on scan shift paths | <= 400 | **583** (release 2.0: 1,229), 1,394 in all (1,797) | own report |
-| scan wire | <= 110% of release 2.0 | 106.0% | stitch reports |
-| SLVT share, broadcast fanout | <= 32%, <= 24 | 3.86%, 15 | own checks |
+| macro clock pins | about 50 ps ahead, <= 80 ps slew | 47.4 to 49.6 ps ahead at SS, 44.6 to 46.0 ps slew | own report |
+| clock transition on every tree pin | <= 80 ps | 66.2 ps worst, 0 over | own check |
+| timing views against the block | within 6 ps | 5.77 ps at SS, 2.55 ps at FF | own check |
+| hold buffers on scan shift paths | <= 400 | **577** (release 2.0: 1,229), 1,388 in all (1,797) | own report |
+| scan wire | <= 110% of release 2.0 | 105.9% | tree stage's chain report |
+| SLVT share, broadcast fanout | <= 32%, <= 24 | 3.93%, 15 | own checks |
 | router violations, DRC, LVS, IR drop | 0, clean, clean, <= 3% | 0, 0, pass, 0.64% (estimate) | sign-off |
 | bench, gate-level bench at 834 ps, coverage, mutants | pass | 16 of 16, 24 of 24, 100%, 30 of 30 and 20 of 20 | sign-off |
-| bank clock assertion on planted faults | fails | all 12 runs fail, gate stuck open and stuck shut | runs lp-fault-open, lp-fault-shut |
-| scan shift, four-state | pass | 8 chains in 2,696 cycles; no unknown output | own check |
+| bank clock assertion on planted faults | fails | all 12 bench runs and the four-state run fail, gate stuck open and stuck shut | runs lp-fault-o2, lp-fault-s2, lp-4state-o, lp-4state-s |
+| scan shift, four-state | pass | 8 chains in 2,696 cycles; no unknown output, no assertion error | own check |
 
-Open for release 2.1 (*Low-power revision: closure*, "Still open"): the
-two bank feed buffers see 90 to 98 ps of clock slew, and the `clk` port's
-extra load puts the SS views 9.78 ps off; both come from the feed's buffer at
-the `clk` pin. The tree script of commit `5ed51eb` feeds the pair buffers
-from the root net at the die centre instead (run lp-cts-4: worst tree slew
-78.4 ps on placement parasitics, pins 48 to 52 ps ahead), which has not been
-routed yet, so the committed scripts no longer give lp-route-2's layout. The scan hold buffers stay at 583 after three orders. The
-bank clock assertion reports failures in the four-state run, whose fix
-changes the synthesized netlist. The fresh-clone `make signoff` of all four
-configurations and the release run have not been run.
+Runs lp-route-2 and lp-sign-1 (commit `5117274`) fed the pair buffers of the
+bank gates from a second buffer at the `clk` pin; that left 97.7 ps of clock
+slew at the far end of its net and put the SS views 9.78 ps off, which the
+feed from the root net (commit `5ed51eb`) removed (*Low-power revision:
+closure*). Open for release 2.1 (`signoff/pending`): the scan hold buffers
+stay at 577 after three orders, and CI's time was measured only on a loaded
+machine.
 
 ## Deliverables
 
