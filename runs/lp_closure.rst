@@ -146,6 +146,11 @@ from the root net (run clean-9, below)::
   SIGNOFF PASS cowslip_tr_1200_lp: 31 passed; not applicable: antenna, rebuilt, levels
 
 Its record check compared its 18 main figures with lp-sign-1's, within 2%.
+Run lp-sign-2 (``signoff run signoff/cowslip_tr_1200_lp.toml -j 4
+--record`` on lp-route-3's build at commit ``f42013c``) gave ``SIGNOFF PASS
+cowslip_tr_1200_lp: 30 passed`` (record not applicable when recording) with
+the same figures as clean-9, and wrote them to ``runs/signoff.csv`` in place
+of lp-sign-1's.
 
 =====================================  ===========================  ===========================  ===========================
 figure                                 release 2.0 (g-sign-3)       release 2.1 (lp-sign-1)      release 2.1 (clean-9)
