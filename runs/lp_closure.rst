@@ -327,21 +327,63 @@ counts as above (``BANK PULSES PASS``).
 No sign-off run was made on lp-route-3's build: the release layout is the
 one that ``make signoff`` builds in a fresh clone (below).
 
+All four configurations from a fresh clone
+------------------------------------------
+
+Run clean-9 ran ``make signoff THREADS=8`` in a fresh clone of commit
+``8a67455`` with an empty build folder and an empty HOME. It ended without an error
+(``make signoff rc=0``) after 5 hours 59 minutes, beside runs lp-route-3,
+ci-10 and lp-sign-2 for part of that time.
+That commit runs the revision in a lane of its own beside the releases once
+release 1.0's floorplan has given the outline (``build/lanes/lp.log``).
+
+=============================  ==========================================================
+configuration                  result
+=============================  ==========================================================
+release 1.0                    ``SIGNOFF PASS cowslip_tr: 30 passed``; every own check passed
+release 1.1                    ``SIGNOFF PASS cowslip_tr_eco1: 31 passed``; every own check
+                               passed, its LEF equal to release 1.0's
+release 2.1                    ``SIGNOFF PASS cowslip_tr_1200_lp: 31 passed``; every own check
+                               passed, its LEF equal to release 1.0's
+the grade (release 2.0)        ``SIGNOFF PASS cowslip_tr_1200: 31 passed``; every own check
+                               passed, its LEF equal to release 1.0's
+=============================  ==========================================================
+
+Release 1.0's synthesized netlist, placement, tree, routed and final
+databases, DEF, netlists, LEF and Liberty and SDC views are byte-identical
+to those of run rebuild-3 on this machine, and its SPEF and GDS differ only
+in their date records; release 1.1's synthesized netlist equals the one of this machine's earlier
+build. Release 1.0's and release 1.1's sign-off figures equal the 16 that
+``runs/signoff.csv`` holds for each, so the route script's repeated search
+for unloaded buffers changed neither. clean-8's own files are not on this
+machine, so the byte comparison with clean-8 itself could not be made. The
+grade's floorplan, placement, stitch and tree databases are byte-identical
+to those of g-trial-3, and so are its setup-repair, hold-repair and
+global-route databases; its 16 recorded sign-off figures equal those in
+``runs/signoff.csv``.
+
+The revision's lane gave the same DEF, netlist, LEF and Liberty views as run
+lp-route-3 in this checkout. Its placement database differed from
+lp-route-3's in one instance's orientation (the detailed placer mirrored
+18,306 instances against 18,305), and its later databases differ in bytes,
+but the final DEF, netlist and views are equal. The placer's mirroring step
+therefore did not repeat exactly at a fixed thread count here.
+
+Run rel-2.1 (``signoff run signoff/cowslip_tr_1200_lp.toml --release -j 6``
+on clean-9's build, its own output folder) gave::
+
+  SIGNOFF PASS cowslip_tr_1200_lp: 31 passed; not applicable: antenna, rebuilt, levels
+
+with the release bars applied and ``record`` comparing its 18 figures with
+lp-sign-1's within 2%; nothing was open.
+
 Still open
 ----------
 
-- Clock slew at the inputs of the two pair buffers of the bank feed (97.7 ps
-  against 80 ps), and the views check at SS, both from the bank feed's
-  buffer at the ``clk`` pin: the tree script of commit ``5ed51eb`` feeds the
-  pair buffers from the root net at the die centre (run lp-cts-4), which has
-  not been routed yet.
-- Scan hold buffers: 583 against the aim of 400, after three orders
+- Scan hold buffers: 577 against the aim of 400, after three orders
   (*Low-power revision: trials*).
-- The assertion's reports in the four-state run, as above.
-- One ``make signoff`` from a fresh clone of all four configurations, and
-  the release run of the revision, have not been run. Releases 1.0, 1.1 and
-  2.0 were not routed again with the new route script, whose repeated
-  search for unloaded buffers leaves a layout as it was when the first pass
-  leaves no buffer without a load. Release 1.0's synthesis and tree were
-  rebuilt here with this commit's scripts and came out byte-identical to
-  those of the scripts of clean-8 (run rebuild-3).
+- CI took 23.2 minutes (run ci-10) only on a machine that two other runs
+  loaded; it was not measured on an idle one.
+- Byte-identity with clean-8 itself could not be shown, since clean-8's
+  files are not on this machine; it rests on the byte comparisons above and
+  on the recorded figures.

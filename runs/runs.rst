@@ -64,6 +64,8 @@ ci-10        932eb57  CI PASS          n/a       n/a       n/a        n/a       
 lp-route-3   f42013c  routed           +20.8     0         +4.9 FF    0         n/a    185.76 x 92.88 um
 lp-checks-2  f42013c  checks PASS      +20.8     0         +4.9 FF    0         n/a    185.76 x 92.88 um
 lp-sign-2    f42013c  SIGNOFF PASS     +20.8     0         +4.9 FF    0         0      185.76 x 92.88 um
+clean-9      8a67455  SIGNOFF PASS     +20.8     0         +4.9 FF    0         0      185.76 x 92.88 um
+rel-2.1      8a67455  SIGNOFF PASS     +20.8     0         +4.9 FF    0         0      185.76 x 92.88 um
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -162,4 +164,8 @@ with the function runs in lanes, 14 passed in 23.2 minutes beside other runs.
 lp-route-3 is release 2.1's layout with the bank feed from the root net, its
 slack from the route stage's own extraction, and lp-checks-2 its own checks,
 all passed, and lp-sign-2 its sign-off with ``--record`` (30 passed), whose
-figures equal clean-9's (*Low-power revision: closure*).
+figures equal clean-9's (*Low-power revision: closure*). clean-9 ran
+``make signoff THREADS=8`` in a fresh clone of ``8a67455``: all four
+configurations with SIGNOFF PASS and every own check passing, in 5 hours 59
+minutes (its row gives release 2.1), and rel-2.1 is ``signoff run
+signoff/cowslip_tr_1200_lp.toml --release`` on its build.

@@ -209,9 +209,23 @@ Runs lp-route-2 and lp-sign-1 (commit `5117274`) fed the pair buffers of the
 bank gates from a second buffer at the `clk` pin; that left 97.7 ps of clock
 slew at the far end of its net and put the SS views 9.78 ps off, which the
 feed from the root net (commit `5ed51eb`) removed (*Low-power revision:
-closure*). Open for release 2.1 (`signoff/pending`): the scan hold buffers
-stay at 577 after three orders, and CI's time was measured only on a loaded
-machine.
+closure*).
+
+One `make signoff THREADS=8` in a fresh clone of commit `8a67455` (run
+clean-9), which runs release 2.1 in a lane of its own beside the releases,
+built all four configurations in 5 hours 59 minutes and ended without an
+error: SIGNOFF PASS for release 1.0 (30 passed), release 1.1 (31), the
+grade (31) and release 2.1 (31), and every own check of each passing.
+Release 1.0's databases, DEF, netlists, LEF and Liberty and SDC views are
+byte-identical to this machine's earlier build (run rebuild-3), the grade's
+databases to global route to g-trial-3's, and the recorded sign-off
+figures of releases 1.0, 1.1 and 2.0 are equal; clean-8's own files were
+not on this machine for a byte comparison (*Low-power revision: closure*).
+`signoff run signoff/cowslip_tr_1200_lp.toml --release` on that build gave
+SIGNOFF PASS (31 passed) with the release bars, the recorded figures within
+2% and nothing open (run rel-2.1). Open for release 2.1 (`signoff/pending`):
+the scan hold buffers stay at 577 after three orders, and CI's time was
+measured only on a loaded machine.
 
 ## Deliverables
 
