@@ -20,6 +20,25 @@ on its final database, with ``signoff/pending`` empty::
   VIEWS SS PASS, VIEWS FF PASS
   floorplan check: 0 failed
 
+The scan shift line above came from the stitch stage's database, which
+``make checks`` read for release 1.0 whatever database it was given, so the
+hold buffers that the tree and route stages add (680 and 1,223) and the
+unloaded buffers that the route stage removes were never shifted there. The
+check now reads the final database with the stitch stage's chain list. Run
+r10-checks-1 (``make -k checks`` on a fresh build of release 1.0's final
+database and views, ``make final views THREADS=8`` in this checkout, then
+``make check-views check-floorplan``) passed every own check, the scan
+shift on the final database included::
+
+  SCAN SHIFT PASS: 8 chains, 2688 shift cycles
+  SLVT PASS: 1.10% of 64914 standard cells are SLVT (limit 32%)
+  VIEWS SS PASS, VIEWS FF PASS
+  CLOCK SLEW worst 70.7 ps at SS (clk_quadrant2_03507/A)
+
+The same check with chain 2's length listed one longer fails
+(``SCAN SHIFT FAIL: 1 of 8 chains``, chain 2 with 1,675 of 2,021 bits
+wrong, run r10-shift-bad).
+
 The die goal of the locked limits (at most 18,066 um2) is met by the frozen
 outline, 190.08 x 95.04 um (18,065.2 um2). The stage-slack and fanout record
 of this run is *Stage slack and broadcast fanout*, and the release run on the
