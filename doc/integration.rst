@@ -318,6 +318,10 @@ Views
 FF corners (each written with only that corner loaded), an early view of each
 of the two models, the netlist, SPEF and the SDC of each mode.
 
+The GDS of every release holds the four ``fakeregfile_128x64`` instances as
+empty cells, because the kit has no layout for the macro. The chip must merge
+the macro's own layout into them before DRC, LVS and fill.
+
 Timing views
 ------------
 
@@ -519,10 +523,12 @@ chain  input              output              clock   length  ``scan_out``
 7      ``scan_in[7]``     ``scan_out[7]``     pclk    168     true
 =====  =================  ==================  ======  ======  ============
 
-Software sees lock about 4,096 blocks later than with release 1.0, and no
-lock-acquired event during pull-in that a lock-lost event then follows
-(*Cowslip-TR interface*, *Register map*). Registers, fields, resets and
-every other output are unchanged.
+Software sees lock about 4,096 blocks later than with release 1.0, and far
+fewer lock-acquired events during pull-in that a lock-lost event then
+follows. The run was chosen on one symbol table, and on some signals at
+offsets near 100 ppm lock still rises and falls (*Lock qualification* in the
+specification). Registers, fields, resets and every other output are
+unchanged.
 
 1.2 GHz grade
 -------------
@@ -606,9 +612,19 @@ run lp-route-3, on which every own check passed (run lp-checks-2).
 Nothing that an integrator places or connects changes. The LEF is
 byte-identical to release 1.0's, so outline, pins, pin order, reserved M7
 groups, supply pins and the orientation rules are those of release 1.0 and
-of the grade. The ``clk`` period, the port budgets, registers, resets,
-latencies and the lock rule are the grade's. The gates and their feed sit
-inside the macro and add no port, constraint or mode.
+of the grade. The ``clk`` period, the port budgets, registers, resets and
+latencies are the grade's. The gates and their feed sit inside the macro and
+add no port, constraint or mode.
+
+Two changes of the loop reach software. A block of all-zero samples, as a
+deskew stage gives during a loss of signal or a flush, no longer moves the
+frequency word: the loop holds, lock falls after 15 such phases with a
+lock-lost event, and it rises again with one lock-acquired event once the
+signal returns. Lock rises on the 12,543rd consecutive phase inside the
+threshold instead of the 4,351st, so it comes about 8,192 blocks later than
+in release 2.0, within 27,953 blocks of a core reset in the lock study, with
+no lock-acquired event during pull-in that a lock-lost event follows
+(*Cowslip-TR interface*, *Register map*).
 
 ==============================  ===========================  ===========================
 item                            1.2 GHz grade                release 2.1

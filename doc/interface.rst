@@ -57,11 +57,14 @@ Sample interface
 ----------------
 
 A block is taken in every cycle in which ``in_valid`` is 1 and the core is out
-of reset. There is no back-pressure. The block leaves 7 cycles later as four
-output lanes per polarization. ``out_mask[l]`` is 0 for a lane whose position
-is dropped or repeated, for every lane of a cycle that carries no block, for
-the first three blocks after a core reset, and throughout a core reset. A lane
-with mask 0 carries 0 in all four dimensions.
+of reset. There is no back-pressure. In RTL simulation the first block taken
+after ``rst_n`` rises is the one presented before the third ``clk`` edge after
+the rise. In silicon the reset synchronizer can release one edge later. The
+block leaves 7 cycles later as four output lanes per polarization.
+``out_mask[l]`` is 0 for a lane whose position is dropped or repeated, for
+every lane of a cycle that carries no block, for the first three blocks after
+a core reset, and throughout a core reset. A lane with mask 0 carries 0 in all
+four dimensions.
 
 Each wrap clears one mask bit. A forward wrap drops a position whose instant
 the next lane delivers, so no instant is lost. A backward wrap blanks the
@@ -81,7 +84,9 @@ transfer is in progress, whether or not its setup phase was seen.
 * A local access completes in the first access-phase cycle (no wait state).
 * An access that needs the core (a write to a configuration register or a
   read of a core status register) waits until the core acknowledges it, about
-  five ``pclk`` cycles.
+  five ``pclk`` cycles. A write to WINDOW outside 64 to 512 does not need the
+  core. It completes in the first access-phase cycle with ``apb_pslverr``, and
+  nothing reaches the core.
 * ``apb_pslverr`` is 1 with the completion of a transfer to an unmapped
   address, a write to a read-only register, a write to WINDOW outside 64 to
   512, and an access that needs the core while core-ready is 0 or that is cut
@@ -99,13 +104,15 @@ address  name             access  needs     fields
 0x008    KP               RW      write     bits 7:0 ``kp_mantissa``, bits 11:8 ``kp_shift``
 0x00C    KI               RW      write     bits 7:0 ``ki_mantissa``, bits 11:8 ``ki_shift``
 0x010    WINDOW           RW      write     bits 9:0 window ``W`` in valid blocks, 64 to 512 (other bits ignored)
+                                  in range
 0x014    LOCK_THRESHOLD   RW      write     bits 15:0 threshold on the phase magnitude, 2^-16 turn
 0x018    IRQ_STATUS       RW1C    no        bit 0 lock acquired, bit 1 lock lost (sticky)
 0x01C    IRQ_ENABLE       RW      no        bits 1:0 enable of each IRQ_STATUS bit
 0x020    CORE_READY       RO      no        bit 0 synchronized core-ready
 0x030    STATUS           RO      read      bit 0 lock, bit 1 refill complete
 0x034    FREQ_OFFSET      RO      read      integrator bits 39:8, signed, 2^-39 sample per sample
-0x038    PHASE            RO      read      last phase ``e``, sign-extended, 2^-16 turn
+0x038    PHASE            RO      read      ``e`` of the last valid phase to reach L2, frozen or not, sign-extended, 2^-16 turn
+                                            (0 for an empty sum in release 2.1)
 0x03C    SLIPS            RO      read      bits 15:0 drops, bits 31:16 repeats
 =======  ===============  ======  ========  =======================================================
 
@@ -116,18 +123,40 @@ configuration sent again has been loaded (*Resets against transfers*).
 
 .. include:: register_defaults.rst
 
-``sts_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit, from a port
-register. ``sts_lock`` follows the core's lock within four ``pclk`` cycles
+A write to IRQ_STATUS or IRQ_ENABLE acts at the ``pclk`` edge at which the
+transfer starts (``S``), and a read returns the value held before ``S``. A
+lock event sets its IRQ_STATUS bit at the fourth ``pclk`` edge after the
+``clk`` edge that follows the change of lock. ``sts_irq`` is 1 when a bit of
+IRQ_STATUS is set and the same bit of IRQ_ENABLE is set. It comes from a port
+register, so it follows either register at the next ``pclk`` edge.
+``sts_lock`` follows the core's lock within four ``pclk`` cycles
 without any register access.
 
-Lock rises on the 4,351st consecutive valid phase inside LOCK_THRESHOLD and
+Lock rises on the 12,543rd consecutive valid phase inside LOCK_THRESHOLD and
 falls on the 15th consecutive phase outside it (*Lock detector* in the
-specification). Release 1.0 sets lock on the 255th phase inside and falls by
-the same rule. At the default configuration and up to 200 ppm, lock comes
-within 16,384 blocks of a core reset, and within 8,192 at the fast-lock
-settings that the bench uses (a window of 256, *Lock qualification*). A
-lock-acquired event therefore comes about 4,096 blocks later than in release
-1.0, and no earlier rise during pull-in precedes it in the loop study.
+specification). A phase from an empty sum, such as all-zero input gives,
+counts as outside and leaves FREQ_OFFSET as it is, so lock falls during a
+loss of signal and comes back once the signal returns. At the default
+configuration the lock study (*Lock qualification*) saw lock within 27,953
+blocks of a core reset (14,025 at 0 ppm), with one lock-acquired event and no
+lock-lost event, on raised-cosine QPSK (roll-off 0.2, symbols at 14 LSB) over
+ten symbol tables, all 32 start timings and offsets up to 200 ppm. This is
+release 2.1's rule. Releases 1.1 and 2.0 set lock on the 4,351st phase and
+release 1.0 on the 255th, and with either rule lock can rise and fall during
+pull-in. Those releases integrate an empty sum as a phase of 18,183, so a
+long run of all-zero input drives their frequency word hundreds of ppm off,
+and lock need not return until a core reset.
+
+Most testbench cases that wait for lock use the fast-lock settings below. At
+two lanes they do not assure lock on every signal, since lock can come late,
+not at all, or fall again.
+
+==============  ==========  ==========  ==========  ==============
+DETECTOR_LANES  WINDOW      KP          KI          LOCK_THRESHOLD
+==============  ==========  ==========  ==========  ==============
+2 or 3          0x00000100  0x00000DDD  0x000002BF  0x00004000
+4               0x00000040  0x00000F9E  0x000005C2  0x00001000
+==============  ==========  ==========  ==========  ==============
 
 Where requests meet
 -------------------
@@ -292,9 +321,11 @@ the third ``pclk`` edge before. Without a reset an access therefore has
      - The transfer is lost. The APB registers take their reset values at
        ``E``, so ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from
        ``E`` until the domain leaves reset, and the APB copy holds the
-       defaults. Note that a transfer whose ``apb_pready`` was set at the edge
-       before ``E`` still drives ``apb_pready`` (and the read data) at 1 in
-       the cycle that ends at ``E``. The master is in reset at that edge and
+       defaults. ``sts_lock`` and ``sts_irq`` are 0 from ``E``, and
+       ``sts_lock`` shows the core's lock again from ``F3``. Note that a
+       transfer whose ``apb_pready`` was set at the edge before ``E`` still
+       drives ``apb_pready`` (and the read data) at 1 in the cycle that ends
+       at ``E``. The master is in reset at that edge and
        must treat the transfer as lost.
    * - the same, with the request sent before ``E``
      - The core takes the request at ``A``, because its copy of APB-ready
@@ -329,6 +360,10 @@ From the first ``pclk`` edge after a reset of either domain until the load
 edge of the configuration sent after it, the configuration registers read the
 APB copy, which the core does not hold yet. After an APB reset that copy is
 the defaults, and after a core reset it is the configuration last committed.
+After a core reset alone the configuration leaves at the fourth ``pclk`` edge
+after ``C`` and is loaded at the fourth ``clk`` edge after that. While the
+defaults of an APB reset are still waiting to leave, the edges of the row for
+an access after ``presetn`` rises apply instead.
 
 In silicon each crossing is bounded only by its maximum delay of one ``clk``
 cycle, and the two clock trees differ in insertion delay. A toggle, a ready

@@ -13,8 +13,8 @@ runs that end in lock. The lock time is the block of the last rise, as a mean
 and (in brackets) the longest. An early rise is any rise that a fall follows.
 *Longest lost run* is the longest run of phases inside that 15 phases outside
 later undo, which any rule on run length alone must exceed. The fast-lock rows
-use the bench's settings: a window of 256, the gains that the loop design
-gives for it, and LOCK_THRESHOLD 16,384.
+use the bench's settings at two lanes: WINDOW 256, KP 0x00000DDD, KI
+0x000002BF and LOCK_THRESHOLD 16,384 (*Register map* in the interface).
 
 =========  ==========  ====  ================  ==========  =================  ===============  ==========  =================  ===============
 settings   timings     ppm   longest lost run  1.0 locked  1.0 lock (blocks)  1.0 early rises  1.1 locked  1.1 lock (blocks)  1.1 early rises

@@ -5,7 +5,8 @@ Release 2.1 is the 1.2 GHz grade with the clocks of the four history banks
 gated to the cycles in which each bank is used, and with its scan chains
 ordered by clock arrival. Its limits are the sign-off level
 ``cowslip_tr_1200_lp``, which are the grade's with a goal of at most 64 mW on
-the workload. Function, ``clk`` period, port budgets, latencies, SLVT cap,
+the workload. Its loop holds on empty sums and sets lock on a longer run
+(*Loop repair* below). The ``clk`` period, port budgets, latencies, SLVT cap,
 footprint and pins are release 2.0's, and releases 1.0, 1.1 and 2.0 build
 unchanged beside it.
 
@@ -15,11 +16,27 @@ item                                   release 2.0                  release 2.1
 sign-off level                         ``cowslip_tr_1200``          ``cowslip_tr_1200_lp``
 build folder                           ``build/cowslip_tr_1200``    ``build/cowslip_tr_1200_lp``
 RTL                                    release 1.1's                release 1.1's with bank gates
+                                                                    and the loop repair
 macro clock pins                       ``clk`` through a buffer     a gate per pin
 scan order                             by location                  by location, then by arrival
 workload power at 1.2 GHz (goal)       80.4 mW (estimate)           at most 64 mW
 hold buffers on scan shift paths       1,229                        at most 400
 =====================================  ===========================  ==============================
+
+Loop repair
+-----------
+
+The patch ``eco/loop_repair.patch`` is applied after the bank clock gating
+patch. A2 flags a sum that is 0 in both parts, the flag travels through the
+CORDIC with its phase, and L2 neither integrates nor counts inside a flagged
+phase (*Normalization*, *Loop filter* and *Lock detector* in the
+specification). The extension count grows to 14 bits and ends at 12,287, so
+lock takes 12,543 consecutive phases inside (*Lock qualification*). The
+patch also carries the model, the cases and the testbench's larger case
+arrays. The bench's ``release`` run plays release 1.0's cases, which the
+patch ``eco/loop_repair_release.patch`` generates with the same hold on
+empty sums, since every core reset gives three empty phases and the loop of
+release 2.1 leaves release 1.0's from there.
 
 Bank clock gates
 ----------------

@@ -171,7 +171,8 @@ occurs about once in 5,000 samples (1,250 blocks). At -200 ppm the output
 carries 4 x (1 - 1/5000) = 3.9992 valid samples per polarization per block.
 
 The drop and repeat counters count forward and backward wraps. Both are
-16 bits, saturate, and clear only on a core reset.
+16 bits, saturate, and clear only on a core reset. Each counter steps at the
+``clk`` edge after the advance that registers the wrapped lane's set in N2.
 
 Timing loop
 -----------
@@ -193,7 +194,8 @@ samples ``z = (I, Q)`` of the lanes in its set ``S``:
   with its mask.
 * ``tone_re = sum over X, Y and l in S of s_l sq_l`` and
   ``tone_im = sum over X, Y and l in S of s_l cr_l``. Each is 20 bits,
-  signed, and exact (the sum lies within +-131,072).
+  signed, and exact, and lies within +-2^17 at two lanes and +-2^18 at three
+  or four.
 
 ``S`` depends on ``DETECTOR_LANES``: lanes 0 to 3 for 4, lanes 0 and 1 for 2,
 and for 3 lanes {0, 1, 2} and {1, 2, 3} on alternate valid blocks, starting
@@ -221,7 +223,8 @@ For each valid tone, in stage A1:
   have been written since the last reset or change of ``W``, and 0 before
   that (the refill).
 * ``sum = sum + tone - old`` for the real and the imaginary part. The sums are
-  28 bits, signed, and exact (``|sum| <= 2^26``).
+  28 bits, signed, and exact (``|sum| < 2^26`` at two lanes and
+  ``|sum| < 2^27`` at three or four).
 * The tone is written at the write pointer, which then advances modulo 512.
 
 A core reset and any configuration load that changes ``W`` clear both sums
@@ -241,6 +244,14 @@ width:
 * ``r = max(0, n - 17)``, ``x_n = x >> r`` and ``y_n = y >> r``
   (arithmetic, floor). ``x_n`` lies in 0 to 2^17 - 1 and ``y_n`` in -2^17 to
   2^17 - 1.
+* The sum is empty when both parts are 0. A2 registers an empty flag with
+  ``x_n`` and ``y_n``, and the flag travels with the phase to L2.
+
+A sum carries no timing when it is empty, as it is for the three masked
+blocks after a core reset and on all-zero input. An empty phase moves neither
+``integ`` nor ``f``, reads 0 in PHASE and is outside the lock threshold. Releases 1.0, 1.1 and 2.0 have no empty flag,
+and the CORDIC gives ``e = 18,183`` for an empty sum, which those loops
+integrate like any other phase.
 
 CORDIC
 ~~~~~~
@@ -278,7 +289,7 @@ Loop filter
 The gains are ``Kp = kp_mantissa * 2^kp_shift`` and
 ``Ki = ki_mantissa * 2^ki_shift`` (8-bit mantissa, 4-bit shift). Stage L1
 registers ``prop = e * Kp`` and ``step = e * Ki`` (39 bits, signed). For each
-valid phase, stage L2 computes, unless the loop is frozen:
+valid phase that is not empty, stage L2 computes, unless the loop is frozen:
 
 * ``f = sat24(floor((integ - prop) / 2^16))``, with ``integ`` as it was
   before this update
@@ -286,8 +297,8 @@ valid phase, stage L2 computes, unless the loop is frozen:
 
 where ``satN`` clamps to the range of an N-bit signed number. The sign makes
 the feedback negative: a late instant gives a positive phase, which lowers the
-frequency word. While frozen, ``integ`` and ``f`` hold and the NCO keeps
-running at the held word. A core reset clears both.
+frequency word. While frozen, and for an empty phase, ``integ`` and ``f`` hold
+and the NCO keeps running at the held word. A core reset clears both.
 
 ``integ`` is the ADC clock offset estimate in units of 2^-47 sample per
 sample. Register FREQ_OFFSET returns its bits 39:8, so one unit there is
@@ -298,23 +309,24 @@ Lock detector
 
 For each valid phase the detector compares ``|e|`` with LOCK_THRESHOLD in
 stage L1, where the result is registered with the gain products, and the
-phase is inside when ``|e|`` is less than the threshold. The counters step in
-L2. A counter of consecutive phases inside the threshold (the inside count,
+phase is inside when it is not empty and ``|e|`` is less than the threshold.
+The counters step in L2. A counter of consecutive phases inside the threshold (the inside count,
 saturating at 255) and one of consecutive phases outside it (the outside
 count, saturating at 15) each clear on the other kind. A third counter, the
-extension count of 12 bits, steps on every inside phase that finds the inside
-count at 255, saturates at 4095 and clears with the inside count, on an
-outside phase or a core reset.
+extension count of 14 bits, steps on every inside phase that finds the inside
+count at 255, stops at 12,287 and clears with the inside count, on an outside
+phase or a core reset.
 
 Lock is set by an inside phase that finds the inside count at 255 and the
-extension count at 4095, which is the 4,351st consecutive phase inside
-(255 + 4,096). It is cleared when the outside count reaches 15. A core reset
+extension count at 12,287, which is the 12,543rd consecutive phase inside
+(255 + 12,288). It is cleared when the outside count reaches 15. A core reset
 clears lock and the three counters. Each rise of lock is a lock-acquired
 event and each fall outside a reset a lock-lost event. A change of
 LOCK_THRESHOLD leaves the counters and lock as they are.
 
-Release 1.0 has no extension count and sets lock when the inside count
-reaches 255. Its rule and the choice of the longer run are compared in
+Releases 1.1 and 2.0 have a 12-bit extension count and set lock on the
+4,351st phase inside (255 + 4,096). Release 1.0 has no extension count and
+sets lock when the inside count reaches 255. The three runs are compared in
 *Lock qualification*.
 
 Loop design
@@ -349,13 +361,28 @@ and a low one could never give lock.
 The run must be longer than any inside run that a later fall undoes. Over
 the loop study's eight signal timings and eight more, that run reached 1,240
 phases at +-200 ppm and 3,879 at offsets between 60 and 150 ppm, where slips
-come further apart. Release 1.1 sets lock on the 4,351st phase, 255 on the
-inside count and 4,096 on the extension count, whose terminal count is all
-ones. That is 3.5 times the longest such run at +-200 ppm and 12% above it at
-the intermediate offsets, and it adds 4,096 blocks to every lock time. The
-longest lock time at each offset stays within 16,384 blocks.
+come further apart. Releases 1.1 and 2.0 set lock on the 4,351st phase, 255
+on the inside count and 4,096 on the extension count, which adds 4,096 blocks
+to every lock time (first table below). That run was chosen on one symbol
+table, and on others lock can still rise, fall and rise again during
+pull-in.
+
+Release 2.1 sets lock on the 12,543rd phase, 255 on the inside count and
+12,288 on the extension count. The run was chosen on the lock study of the
+second table below: the reference model of release 2.1 at the default
+configuration, from a core reset, over 40,000 blocks of raised-cosine QPSK
+of the loop study's kind (roll-off 0.2, symbols at 14 LSB, two samples per
+symbol) on ten symbol tables of 8,192 symbols, at all 32 start timings and
+21 offsets from -200 to +200 ppm. There the longest inside run that a fall
+undid was 8,327 phases (-100 ppm), and the run is 1.51 times that. Every one
+of the 6,720 runs ended in lock with one rise and no fall, while the run of
+4,351 phases rose and fell in 92 of them. Lock came within 14,025 blocks of
+the reset at 0 ppm and within 27,953 blocks at any offset, the longest at
++200 ppm.
 
 .. include:: lock_qualification.rst
+
+.. include:: lock_study.rst
 
 Latencies
 ---------

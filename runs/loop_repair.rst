@@ -1,0 +1,114 @@
+Loop repair
+===========
+
+Release 2.1 as first delivered (commit ``f01f901``) had two faults of the
+loop and its lock rule, and release 1.0's own checks shifted the wrong
+database. The first two are repaired in release 2.1's RTL by
+``eco/loop_repair.patch`` and its layout is built again. Releases 1.0, 1.1
+and 2.0 keep both faults (*Known limitations* in the README).
+
+Empty sums
+----------
+
+A moving sum of 0 in both parts normalizes to ``x_n = y_n = 0``. Every
+micro-rotation then takes the ``y >= 0`` branch, ``z`` ends at the sum of the
+eighteen angles, and C9 gives ``e = 18,183`` in every block, which L2
+integrated. The three masked blocks after each core reset gave three such
+phases, and a run of all-zero input drove the frequency word away for as
+long as it lasted. On the reference model of the delivered sources, at the
+default configuration, the loop study's source at 0 ppm and timing 8/16,
+with 20,000 all-zero blocks from block 12,000 (run lr-zero-1):
+
+=============================  ==================  ================================
+figure                         delivered           repaired
+=============================  ==================  ================================
+lock rises on the signal       block 4,464         not before the zeros (run 12,543)
+lock falls in the zeros        block 12,542        (no lock to lose)
+``f`` at block 31,999          -1,040,608          +281,757 (held)
+``integ`` at block 31,999      -53,527,934,832     274,428,248 (1.95 ppm)
+lock after the signal returns  none by 82,000      block 44,563
+=============================  ==================  ================================
+
+The repaired loop holds ``integ`` and ``f`` from the last phase before the
+sum empties, so ``f`` keeps that update's proportional term (here 131 ppm)
+while the outputs carry zeros, and the first phase of the returning signal
+replaces it. The repair flags an empty sum in A2, carries the flag through
+C1 to C9 and L1 (eleven flops), and there holds the loop, clears the inside
+flag and reads the phase as 0.
+
+Lock run
+--------
+
+The run of 4,351 phases was chosen over 16 timings of one symbol table.
+Runs lr-study-1 and lr-study-2 replayed lock rules from the inside flags of
+the repaired model, default configuration, 40,000 blocks from a core reset,
+all 32 timings at 21 offsets from -200 to +200 ppm, on tables of seeds 1 to
+5 and 6 to 10:
+
+================================  ==============  ===============
+figure                            seeds 1 to 5    seeds 6 to 10
+================================  ==============  ===============
+longest inside run that a fall    5,846 (-90      8,327 (-100
+undid                             ppm, seed 4)    ppm, seed 6)
+runs of 4,351 that rose and fell  24 of 3,360     68 of 3,360
+runs of 8,447 that rose and fell  0               0
+runs of 12,543 that rose and fell 0               0
+longest lock, 8,447               21,583          23,857
+longest lock, 12,543              25,679          27,953
+================================  ==============  ===============
+
+A run of 8,447 was tried first from seeds 1 to 5 and left only 1.4% over
+seeds 6 to 10. A run of 16,639 (a full 14-bit extension count) missed lock
+in 40,000 blocks on one signal (seed 8, +200 ppm, timing 20/16, lock at
+block 40,243 in 80,000), where a single outside phase restarts the run late
+in the pull-in. The extension count ends at 12,287 instead, a run of 12,543,
+1.51 times the longest lost run, and every one of the 6,720 runs locked with
+one rise and no fall, within 27,953 blocks. Run lr-study-3 is the committed
+``model/lock_study.py`` over the same 6,720 signals, whose table is in the
+specification.
+
+Cases
+-----
+
+The repaired model changes three existing cases of the generator, beside
+the two new ones:
+
+- ``apb_map`` compared the lock threshold with the phase of zero input, which
+  is now empty and outside. It now freezes the loop on a repeated block
+  (0x8207DF), whose phase is -16,384 once the window is full, and sets the
+  threshold to that magnitude and one above it. Its saturation part drives
+  the loop with 0x7E081F and 0x8207DF instead of zeros and 0x8207DF.
+- ``workload`` searched 64 positions after its window change for a probe
+  block whose loop effect reaches the output 30 cycles after its input. The
+  delivered generator found one at the 63rd, and the repaired loop's first at
+  the 358th, so the search now covers 512.
+- ``config_window`` asked its seventh load, which writes the window in
+  force, for an exact refill count that the refill had already passed. It
+  now waits for the larger of the two.
+
+The testbench's case arrays grow to 262,144 script words and 524,288
+expected rows, since ``config_threshold`` has 396,206 rows with the longer
+run. The bench's ``release`` run plays release 1.0's cases; the repaired RTL
+leaves release 1.0's loop at the first phase after every reset (mismatch at
+cycle 79, run lr-bench-1), so ``eco/loop_repair_release.patch`` generates
+those cases with the same hold on empty sums and the same ``apb_map``
+change.
+
+``zero_run`` locks on a -75 ppm signal (timing 6/16), plays 20,000 all-zero
+blocks and the signal again, and checks lock-lost, the held FREQ_OFFSET and
+PHASE 0, and lock again with one event. ``pull_in_default`` is a pull-in at
++100 ppm (timing 6/16, a core reset without blocks) in which the run of
+4,351 rises at cycle 4,412, falls at 4,924 and rises at 9,292, and the
+repaired rule rises once, at cycle 17,484. Both fail before the repair:
+
+- generated with the delivered model: ``RuntimeError: zero_run: FREQ_OFFSET
+  moved by -18.3 ppm as the sum emptied`` and ``RuntimeError:
+  pull_in_default: lock 0, IRQ_STATUS 3 at cycle 7544, expected 1 and 1``;
+- played on the delivered RTL with the repaired cases: ``ERROR 594873 cycle
+  76: output mismatch in cycle 75`` and BENCH FAIL for ``lock_rule``, and
+  with a bench that does not stop at the first errors, FREQ_OFFSET at -458.9
+  ppm at the end of the zeros with no lock after, and IRQ_STATUS 3 (a
+  lock-lost event) in ``pull_in_default``.
+
+Run lr-bench-2 (``make lp-bench``) passed all 12 bench runs of the repaired
+revision through ``signoff`` at 834 ps.

@@ -13,7 +13,7 @@ SystemVerilog with the project's own Yosys and OpenROAD scripts.
 
 Release 1.1 changes only the rule that sets lock: lock now rises on the
 4,351st consecutive phase inside the threshold instead of the 255th, so that
-it no longer rises and falls during pull-in (*Lock qualification* in the
+it seldom rises and falls during pull-in (*Lock qualification* in the
 specification). The change is a scripted ECO (`flow/eco1.tcl`) on release
 1.0's final database, with the RTL, model and bench changes as a patch under
 `eco/`, and release 1.0 still builds and passes as it was. Release 1.1 is
@@ -50,10 +50,21 @@ figures below come from run eco-1, to which both clean runs are equal
 | equivalence with the patched RTL | pass | pass (1,136 of 15,961 points on random cycles) | sign-off |
 | coverage, mutants | 90%; 85% and 70% | 100%, 100%; 100%, 100% | sign-off |
 
+The lock figures above were measured on the loop study's symbol table. On
+other tables release 1.1's lock can come later than 16,384 blocks, and at
+offsets near 100 ppm it can still rise, fall and rise again during pull-in;
+like release 1.0 it also integrates blocks of zeros as a phase error (*Known
+limitations*). Release 2.1 repairs both.
+
 Release 1.0 is signed off. One `make signoff THREADS=8` in a fresh clone of
 commit `7955c85` (run clean-2) built every stage and gave SIGNOFF PASS in
 modes `func` and `shift` at SS, TT and FF, and every own check passed on its
-final database. The release run (`signoff run signoff/cowslip_tr.toml
+final database, except that the scan shift simulation then read the stitched
+database, before the tree and route stages had added their hold buffers. It
+now reads the final database with the stitch stage's chain list, as for the
+other configurations, and passes there: 8 chains in 2,688 shift cycles (run
+r10-checks-1, with every other own check of release 1.0 passing again on a
+rebuild of the same final database). The release run (`signoff run signoff/cowslip_tr.toml
 --release`, commit `fddaec5`, which adds only records) gave SIGNOFF PASS on
 the same build with nothing open. The RTL is frozen at commit `d9bbb3a`.
 Every measured figure below comes from clean-2 and its release run, and the
@@ -248,6 +259,7 @@ measured only on a loaded machine.
 | 1.2 GHz grade: routed database, DEF, netlist, GDS, stage tables, hold buffer report | `build/cowslip_tr_1200/{route,eco,final}/` | `make grade` |
 | 1.2 GHz grade: GDS, LEF, Liberty (SS, FF, each with an early view), netlist, SPEF, SDC | `build/cowslip_tr_1200/views/` | `make grade` |
 | release 2.1: bank clock gating patch | `eco/sram_clock_gating.patch` | |
+| release 2.1: loop repair patch (RTL, model, cases, bench), and release 1.0's cases with empty sums held | `eco/loop_repair.patch`, `eco/loop_repair_release.patch` | |
 | release 2.1: patched sources and cases at 834 ps, synthesized netlist | `build/cowslip_tr_1200_lp/{source,release,synth_patched}/` | `make lp-source`, `make lp-synth` |
 | release 2.1: trial layout to global route | `build/cowslip_tr_1200_lp/` | `make lp-trial` |
 | release 2.1: routed database, DEF, netlist, GDS, stage tables, hold buffer and bank clock reports | `build/cowslip_tr_1200_lp/{route,eco,final}/` | `make lp` |
@@ -257,12 +269,20 @@ measured only on a loaded machine.
 
 ## Known limitations
 
-- Release 1.0 only: with two detector lanes the estimator's noise depends on
-  which lane sits on the symbol centre, so the lock threshold is a quarter
-  turn and lock can rise and fall a few times during pull-in at +-200 ppm,
-  each time with an interrupt event (*Loop design* in the specification).
-  Release 1.1 fixes this with a run of 4,351 phases, at the cost of about
-  4,096 more blocks to lock (*Lock qualification*).
+- Releases 1.0, 1.1 and 2.0 are not repaired. With two detector lanes the
+  estimator's noise depends on which lane sits on the symbol centre, so the
+  lock threshold is a quarter turn and lock can rise and fall during
+  pull-in, each time with an interrupt event (*Loop design* in the
+  specification). Release 1.0 does so a few times at +-200 ppm. Releases 1.1
+  and 2.0 set lock on a run of 4,351 phases, which still rises and falls on
+  some signals near 100 ppm. Release 2.1's run of 12,543 phases removed it
+  from every run of the lock study, at the cost of about 8,192 more blocks
+  to lock than release 2.0 (*Lock qualification*).
+- Releases 1.0, 1.1 and 2.0 integrate the phase of an empty moving sum,
+  18,183, as a timing error. A long run of all-zero blocks (a loss of signal
+  or a flush at the deskew stage) then drives the frequency word hundreds of
+  ppm off, and lock need not return until a core reset (*Normalization* in
+  the specification). Release 2.1 holds the loop on such blocks.
 - The Liberty views are scalar at the pins. Timed like the block, they read
   up to 5.8 ps better than it at SS (`out_*` setup, `in_*` hold), the
   derate's share aside, against the own check's 6 ps; the largest remainder
@@ -296,6 +316,10 @@ measured only on a loaded machine.
   within -120 to 117.
 - Power and IR drop rest on the SRAM's typical-only view and the assumed 3 mW
   per macro. The DRC deck ran on 40 of the die's 200 windows.
+- The GDS holds the four `fakeregfile_128x64` instances as empty cells,
+  because the kit has no layout for the macro. The chip must merge the
+  macro's own layout before DRC, LVS and fill (*Views* in the integration
+  notes).
 - The RTL comparison proves all but 1,137 of 15,925 points, which rest on
   20,000 random cycles. They are Farrow sums and Booth multiply-adds that the
   comparison does not settle, and no synthesis setting completes the proof
