@@ -51,7 +51,7 @@ set stages {
   D1     {^u_detector\.(square_sum|cross_sum|previous_|parity|second_set|d1_valid|u_d1_gate)}
   D2     {^u_detector\.(tone_|u_d2_gate)}
   A1     {^u_average\.(sum_|write_pointer|read_pointer|refill|old_|read_bank|a1_valid|window_copy|u_a1_gate|g_bank)}
-  A2     {^u_average\.(x\[|y\[|half_turn|valid_reg|u_a2_gate)}
+  A2     {^u_average\.(x\[|y\[|half_turn|empty_reg|valid_reg|u_a2_gate)}
   C1     {^u_cordic\.g_stage\[1\]\.}
   C2     {^u_cordic\.g_stage\[2\]\.}
   C3     {^u_cordic\.g_stage\[3\]\.}
@@ -60,8 +60,8 @@ set stages {
   C6     {^u_cordic\.g_stage\[6\]\.}
   C7     {^u_cordic\.g_stage\[7\]\.}
   C8     {^u_cordic\.g_stage\[8\]\.}
-  C9     {^u_cordic\.(g_stage\[9\]\.|phase\[)}
-  L1     {^u_loop_filter\.(proportional|step|phase_inside|l1_phase|l1_valid|u_l1_gate)}
+  C9     {^u_cordic\.(g_stage\[9\]\.|phase\[|phase_empty_reg)}
+  L1     {^u_loop_filter\.(proportional|step|phase_inside|l1_phase|l1_empty|l1_valid|u_l1_gate)}
   L2     {^u_loop_filter\.(frequency|integrator|inside_count|outside_count|extension_count|lock|last_phase|u_integrator_gate|u_lock_gate)}
   N1     {^u_nco\.(phase\[|pending_|fn|u_n1_gate)}
   N2     {^u_nco\.(n2_|u_n2_gate)}
