@@ -605,9 +605,8 @@ the history banks gated inside the macro (*Low-power revision of the 1.2 GHz
 grade*). ``make lp`` writes its database, DEF, netlist and GDS under
 ``build/cowslip_tr_1200_lp/final/`` and the same set of views as the grade
 under ``build/cowslip_tr_1200_lp/views/``. The figures below come from the
-layout that ``make signoff`` built in a fresh clone of commit ``8a67455``
-and its sign-off (run clean-9), whose DEF, netlist and views equal those of
-run lp-route-3, on which every own check passed (run lp-checks-2).
+layout with the loop repair (run lr-route-1), on which sign-off and every
+own check passed (runs lr-sign-1 and lr-checks-1).
 
 Nothing that an integrator places or connects changes. The LEF is
 byte-identical to release 1.0's, so outline, pins, pin order, reserved M7
@@ -622,30 +621,35 @@ frequency word: the loop holds, lock falls after 15 such phases with a
 lock-lost event, and it rises again with one lock-acquired event once the
 signal returns. Lock rises on the 12,543rd consecutive phase inside the
 threshold instead of the 4,351st, so it comes about 8,192 blocks later than
-in release 2.0, within 27,953 blocks of a core reset in the lock study, with
-no lock-acquired event during pull-in that a lock-lost event follows
-(*Cowslip-TR interface*, *Register map*).
+in release 2.0. At the default configuration the lock study saw lock within
+27,953 blocks of a core reset (14,025 at 0 ppm) on raised-cosine QPSK
+(roll-off 0.2, symbols at 14 LSB) over ten symbol tables, all 32 start
+timings and offsets up to 200 ppm, with no lock-acquired event during
+pull-in that a lock-lost event follows (*Cowslip-TR interface*, *Register
+map*, and *Lock qualification* in the specification).
 
 ==============================  ===========================  ===========================
 item                            1.2 GHz grade                release 2.1
 ==============================  ===========================  ===========================
-``clk`` insertion at SS         163.0 / 192.5 / 214.8 ps     168.3 / 194.9 / 211.0 ps
-``clk`` insertion at FF         113.4 / 131.6 / 147.7 ps     117.0 / 133.9 / 146.1 ps
-``clk`` skew at SS / FF         51.7 / 34.3 ps               42.7 / 29.1 ps
-port registers about the mean   -29.5 to +15.6 ps (SS)       -18.5 to +9.7 ps (SS)
-power, workload (estimate)      80.4 mW                      60.7 mW
+``clk`` insertion at SS         163.0 / 192.5 / 214.8 ps     174.3 / 195.5 / 217.2 ps
+``clk`` insertion at FF         113.4 / 131.6 / 147.7 ps     119.9 / 134.3 / 150.4 ps
+``clk`` skew at SS / FF         51.7 / 34.3 ps               42.9 / 30.5 ps
+port registers about the mean   -29.5 to +15.6 ps (SS)       -20.1 to +12.7 ps (SS)
+power, workload (estimate)      80.4 mW                      61.1 mW
 static IR drop, worst rail      1.30%                        0.64%
-scan chains                     672 (six), 673, and 168      672 (six), 673, and 168
+scan chains                     672 (six), 673, and 168      674 (seven) and 168
 ==============================  ===========================  ===========================
 
-The chip's clock tree matches release 2.1's mean ``clk`` insertion, 2.4 ps
-later at SS than the grade's. The scan chains keep their lengths, pins and
-output polarity, and their flops are ordered anew, so test patterns are
-generated for release 2.1's own chains. The power and IR figures rest on the
+The chip's clock tree matches release 2.1's mean ``clk`` insertion, 3.0 ps
+later at SS than the grade's. The scan chains keep their pins. The loop
+repair adds 13 scan flops, so each ``clk`` chain holds 674 flops, an even
+length, and passes data uninverted, where the grade's 673-flop chain
+inverts. The flops are ordered anew, so test patterns are generated for
+release 2.1's own chains. The power and IR figures rest on the
 SRAM's typical-only view and the specification's 3 mW per SRAM. That view
 charges every clock edge, while a real macro gates its own clock on its
 enables, so the saving in silicon would be smaller than the view shows. The
-timing views at SS differ from the block by up to 5.77 ps beyond the
-derate's share (``out_*`` setup), and at FF by up to 2.55 ps, within the
-own check's 6 ps as in the releases and the grade (run lp-checks-2,
-*Low-power revision: closure*).
+timing views at SS differ from the block by up to 5.72 ps beyond the
+derate's share (``out_*`` setup), and at FF by up to 2.50 ps, within the
+own check's 6 ps as in the releases and the grade (run lr-checks-1,
+*Loop repair* in the run records).

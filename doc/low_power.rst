@@ -95,12 +95,12 @@ Closure
 routed-repair and final scripts, and writes the views. The trial judged the
 bank clocks, the gate enables, the hold buffers by class, the scan wire and
 the power before routing (run record *Low-power revision: trials*). The
-routed revision meets setup with +20.8 ps at SS and hold with +4.9 ps at FF,
-draws 60.7 mW on the workload against release 2.0's 80.4 mW (estimate), and
-keeps 577 hold buffers on scan paths against 1,229 (run clean-9 and run
-lp-route-3, *Low-power revision: closure*). The macro clock pins arrive at
-145.4 to 147.6 ps at SS, 47 to 50 ps ahead of the register mean, with at
-most 66.2 ps of slew on any tree pin. A first layout fed the pair buffers
+routed revision with the loop repair meets setup with +20.9 ps at SS and
+hold with +9.6 ps at FF, draws 61.1 mW on the workload against release
+2.0's 80.4 mW (estimate), and keeps 558 hold buffers on scan paths against
+1,229 (runs lr-route-1 and lr-sign-1, *Loop repair* in the run records).
+The macro clock pins arrive at 144.6 to 148.4 ps at SS, 47 to 51 ps ahead
+of the register mean, with at most 66.8 ps of slew on any tree pin. A first layout fed the pair buffers
 from a second buffer at the ``clk`` pin (run lp-route-2), which left 98 ps
 of slew at the far end of its net and loaded the clock port, so the clock
 slew and timing view checks failed; the feed from the root net replaced it.

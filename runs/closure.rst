@@ -25,7 +25,7 @@ The scan shift line above came from the stitch stage's database, which
 hold buffers that the tree and route stages add (680 and 1,223) and the
 unloaded buffers that the route stage removes were never shifted there. The
 check now reads the final database with the stitch stage's chain list. Run
-r10-checks-1 (``make -k checks`` on a fresh build of release 1.0's final
+r10-checks (``make -k checks`` on a fresh build of release 1.0's final
 database and views, ``make final views THREADS=8`` in this checkout, then
 ``make check-views check-floorplan``) passed every own check, the scan
 shift on the final database included::
@@ -37,7 +37,7 @@ shift on the final database included::
 
 The same check with chain 2's length listed one longer fails
 (``SCAN SHIFT FAIL: 1 of 8 chains``, chain 2 with 1,675 of 2,021 bits
-wrong, run r10-shift-bad).
+wrong, run r10-badlist).
 
 The die goal of the locked limits (at most 18,066 um2) is met by the frozen
 outline, 190.08 x 95.04 um (18,065.2 um2). The stage-slack and fanout record

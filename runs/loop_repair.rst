@@ -45,17 +45,17 @@ the repaired model, default configuration, 40,000 blocks from a core reset,
 all 32 timings at 21 offsets from -200 to +200 ppm, on tables of seeds 1 to
 5 and 6 to 10:
 
-================================  ==============  ===============
-figure                            seeds 1 to 5    seeds 6 to 10
-================================  ==============  ===============
-longest inside run that a fall    5,846 (-90      8,327 (-100
-undid                             ppm, seed 4)    ppm, seed 6)
-runs of 4,351 that rose and fell  24 of 3,360     68 of 3,360
-runs of 8,447 that rose and fell  0               0
-runs of 12,543 that rose and fell 0               0
-longest lock, 8,447               21,583          23,857
-longest lock, 12,543              25,679          27,953
-================================  ==============  ===============
+==================================  ==============  ===============
+figure                              seeds 1 to 5    seeds 6 to 10
+==================================  ==============  ===============
+longest inside run that a fall      5,846 (-90      8,327 (-100
+undid                               ppm, seed 4)    ppm, seed 6)
+runs of 4,351 that rose and fell    24 of 3,360     68 of 3,360
+runs of 8,447 that rose and fell    0               0
+runs of 12,543 that rose and fell   0               0
+longest lock, 8,447                 21,583          23,857
+longest lock, 12,543                25,679          27,953
+==================================  ==============  ===============
 
 A run of 8,447 was tried first from seeds 1 to 5 and left only 1.4% over
 seeds 6 to 10. A run of 16,639 (a full 14-bit extension count) missed lock
@@ -112,3 +112,87 @@ repaired rule rises once, at cycle 17,484. Both fail before the repair:
 
 Run lr-bench-2 (``make lp-bench``) passed all 12 bench runs of the repaired
 revision through ``signoff`` at 834 ps.
+
+Function runs
+-------------
+
+Run lr-function (``signoff run signoff/cowslip_tr_1200_lp.toml --only
+lock,design,bench,mutants,coverage``) passed the bench (16 of 16), coverage
+(lines and branches 100%) and both mutant sets (100%). Before its arrays
+grew, the bench stopped in ``config_load`` on ``$readmem file address beyond
+bounds of array`` (run lr-bench-1).
+
+Layout and sign-off
+-------------------
+
+Run lr-route-1 is ``make lp THREADS=8`` at commit ``db5868f`` from
+synthesis, with the scripts of release 2.1. A first start at a run of 8,447
+was stopped at placement when the lock study's second set of tables came
+in. The tree, repairs and routing behaved as in lp-route-3:
+
+========================================  ====================  ======================
+figure                                    lp-route-3            lr-route-1
+========================================  ====================  ======================
+synthesized cells                         62,343                62,519
+setup on global route, before repair      -30.4 ps              -34.3 ps
+hold on global route, FF, after repair    +14.6 ps              +14.7 ps
+router violations                         0                     0
+setup, func, SS / TT / FF                 +20.8 / +239.3 /      +20.9 / +232.1 /
+                                          +277.6 ps             +274.7 ps
+hold, func, SS / TT / FF                  +34.0 / +18.6 /       +34.1 / +19.0 /
+                                          +4.9 ps               +9.6 ps
+setup / hold, shift, SS / FF              +516.5 / +4.9 ps      +512.8 / +9.6 ps
+routed-repair stage                       nothing to repair     nothing to repair
+placed cells, SLVT                        70,135, 3.93%         70,277, 3.47%
+power, workload (estimate)                60.7 mW               61.1 mW
+SRAM power                                18.5 mW               18.6 mW
+port skew at SS                           18.5 ps               21.1 ps
+hold buffers, scan / all                  577 / 1,388           558 / 1,348
+scan flops, chains                        4,873                 4,886, 7 x 674 + 168
+scan wire, all chains                     7,421 um (105.9%)     7,644 um (109.1%)
+macro pins ahead of the mean, SS          47.4 to 49.6 ps       47.1 to 50.9 ps
+worst tree pin slew                       66.2 ps               66.8 ps
+timing views, SS / FF                     5.77 / 2.55 ps        5.72 / 2.50 ps
+========================================  ====================  ======================
+
+Run lr-sign-1 (``signoff run signoff/cowslip_tr_1200_lp.toml --record``)
+gave::
+
+  SIGNOFF PASS cowslip_tr_1200_lp: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with the 16 figures written to ``runs/signoff.csv``. Run lr-checks-1
+(``make lp-checks``) passed every own check but the stage slack check,
+which failed on the six endpoints of the three new flag registers
+(``unmatched endpoint: u_average.empty_reg/D`` and the like), and passed
+once commit ``b4e1017`` placed them in A2, C9 and L1 (``STAGE SLACK PASS``,
+worst setup +20.9 ps in A2). The others::
+
+  FOURSTATE PASS: 4088 clk cycles, 12164 valid lanes, 33 APB transfers, no unknown output
+  SLVT PASS: 3.47% of 70277 standard cells are SLVT (limit 32%)
+  FANOUT PASS: 560 broadcast registers, the worst drives 14 loads through buffers (limit 24)
+  CLOCK TREE func SS PASS, func FF PASS, shift SS PASS, shift FF PASS
+  CLOCK SLEW func and shift at SS, TT and FF PASS (worst 66.8 ps)
+  SCAN SHIFT PASS: 8 chains, 2700 shift cycles
+  VIEWS SS PASS, VIEWS FF PASS
+  RESERVED M7 PASS: 10 groups open and routed across
+  floorplan check: 0 failed
+  GRADE LEF PASS: equal to release 1.0's
+
+Run lr-rel-1 (``signoff run signoff/cowslip_tr_1200_lp.toml --release`` on
+the same build, its own output folder) gave ``SIGNOFF PASS
+cowslip_tr_1200_lp: 31 passed; not applicable: antenna, rebuilt, levels``,
+with ``record`` comparing its 18 figures with lr-sign-1's (18 of 18) and
+nothing open.
+
+``scripts/bank_pulses.sh`` on lr-function's models gave ``BANK PULSES
+PASS`` (run lr-pulses-1). The routed picture ``runs/lp_routed.png`` is
+lr-route-1's.
+
+Still open
+----------
+
+- Scan hold buffers: 558 against the aim of 400 (``signoff/pending``).
+- The lock time and the run's margin rest on the model and ten symbol
+  tables of one kind of signal. A signal whose pull-in keeps the phase
+  inside for more than 12,543 phases before a slip would still rise and fall.
+- Releases 1.0, 1.1 and 2.0 keep both loop faults.

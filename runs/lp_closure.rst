@@ -377,6 +377,10 @@ on clean-9's build, its own output folder) gave::
 with the release bars applied and ``record`` comparing its 18 figures with
 lp-sign-1's within 2%; nothing was open.
 
+The revision was then repaired in its loop and laid out again (runs
+lr-route-1, lr-sign-1 and lr-checks-1, *Loop repair*); the figures of that
+layout replace these in the README and the integration notes.
+
 Still open
 ----------
 

@@ -66,6 +66,21 @@ lp-checks-2  f42013c  checks PASS      +20.8     0         +4.9 FF    0         
 lp-sign-2    f42013c  SIGNOFF PASS     +20.8     0         +4.9 FF    0         0      185.76 x 92.88 um
 clean-9      8a67455  SIGNOFF PASS     +20.8     0         +4.9 FF    0         0      185.76 x 92.88 um
 rel-2.1      8a67455  SIGNOFF PASS     +20.8     0         +4.9 FF    0         0      185.76 x 92.88 um
+r10-build    f01f901  views            +33.0     0         +7.9 FF    0         n/a    185.76 x 92.88 um
+r10-checks   929a963  checks PASS      n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
+r10-badlist  929a963  checks FAIL      n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
+lr-zero-1    db5868f  model            n/a       n/a       n/a        n/a       n/a    n/a
+lr-study-1   db5868f  model            n/a       n/a       n/a        n/a       n/a    n/a
+lr-study-2   db5868f  model            n/a       n/a       n/a        n/a       n/a    n/a
+lr-study-3   db5868f  model            n/a       n/a       n/a        n/a       n/a    n/a
+lr-bench-1   db5868f  bench FAIL       n/a       n/a       n/a        n/a       n/a    n/a
+lr-bench-2   db5868f  bench PASS       n/a       n/a       n/a        n/a       n/a    n/a
+lr-function  db5868f  bench PASS       n/a       n/a       n/a        n/a       n/a    n/a
+lr-route-1   db5868f  routed           +20.9     0         +9.6 FF    0         0      185.76 x 92.88 um
+lr-sign-1    b4e1017  SIGNOFF PASS     +20.9     0         +9.6 FF    0         0      185.76 x 92.88 um
+lr-checks-1  b4e1017  checks PASS      +20.9     0         +9.6 FF    0         0      185.76 x 92.88 um
+lr-rel-1     b4e1017  SIGNOFF PASS     +20.9     0         +9.6 FF    0         0      185.76 x 92.88 um
+ci-11        89e2f98  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -169,3 +184,15 @@ figures equal clean-9's (*Low-power revision: closure*). clean-9 ran
 configurations with SIGNOFF PASS and every own check passing, in 5 hours 59
 minutes (its row gives release 2.1), and rel-2.1 is ``signoff run
 signoff/cowslip_tr_1200_lp.toml --release`` on its build.
+r10-build rebuilt release 1.0 to its final database and views in an empty
+build folder (``make final views THREADS=8``), r10-checks ran its own checks
+on that final database, the scan shift now among them, and r10-badlist the
+scan shift check with one chain listed a flop too long (*Closure*).
+lr-zero-1 is the all-zero input on the delivered and the repaired model,
+lr-study-1 and lr-study-2 the first lock studies over seeds 1 to 5 and 6 to
+10, lr-study-3 the committed lock study, lr-bench-1 and lr-bench-2 release
+2.1's bench before and after the larger case arrays and the release cases
+with empty sums held, lr-function its bench, coverage and mutants, lr-route-1
+its layout with the loop repair, lr-sign-1 its sign-off with ``--record``,
+lr-checks-1 its own checks, lr-rel-1 its release run (``--release``), and
+ci-11 CI in a fresh clone (*Loop repair*).

@@ -63,7 +63,7 @@ final database, except that the scan shift simulation then read the stitched
 database, before the tree and route stages had added their hold buffers. It
 now reads the final database with the stitch stage's chain list, as for the
 other configurations, and passes there: 8 chains in 2,688 shift cycles (run
-r10-checks-1, with every other own check of release 1.0 passing again on a
+r10-checks, with every other own check of release 1.0 passing again on a
 rebuild of the same final database). The release run (`signoff run signoff/cowslip_tr.toml
 --release`, commit `fddaec5`, which adds only records) gave SIGNOFF PASS on
 the same build with nothing open. The RTL is frozen at commit `d9bbb3a`.
@@ -179,64 +179,63 @@ model's ideal clock edge.
 
 Release 2.1, the level `cowslip_tr_1200_lp`, is the 1.2 GHz grade with the
 clocks of the four history banks gated to the cycles in which each bank is
-written or read, and with its scan chains ordered again after the clock tree
-(*Low-power revision of the 1.2 GHz grade* in `doc/low_power.rst`). The RTL
-change is the patch `eco/sram_clock_gating.patch`, applied after the lock
-qualification patch to a copy, so releases 1.0, 1.1 and 2.0 build as they
-were. `make lp` synthesizes the patched RTL with release 1.1's settings,
-places it on release 1.0's core and closes it with the grade's stages
-(`runs/lp_trials.rst`, `runs/lp_closure.rst`). Its database and views are
+written or read, with its scan chains ordered again after the clock tree,
+and with a repaired loop (*Low-power revision of the 1.2 GHz grade* in
+`doc/low_power.rst`). The loop holds on an empty moving sum, so all-zero
+input no longer drives the frequency word away, and lock needs 12,543
+consecutive phases inside the threshold, so that it does not rise and fall
+during pull-in (*Normalization* and *Lock qualification* in the
+specification). The RTL changes are the patches `eco/sram_clock_gating.patch`
+and `eco/loop_repair.patch`, applied after the lock qualification patch to a
+copy, so releases 1.0, 1.1 and 2.0 build as they were. `make lp` synthesizes
+the patched RTL with release 1.1's settings, places it on release 1.0's core
+and closes it with the grade's stages (`runs/lp_trials.rst`,
+`runs/lp_closure.rst`, `runs/loop_repair.rst`). Its database and views are
 under `build/cowslip_tr_1200_lp/`.
 
-`make signoff` in a fresh clone of commit `8a67455` (run clean-9) built the
-revision's layout with the bank gates fed from the root net, and
-`signoff run signoff/cowslip_tr_1200_lp.toml` on it gave SIGNOFF PASS (31
-passed). The same layout, built first in this checkout as run lp-route-3
-(commit `f42013c`, the same DEF, netlist, LEF and Liberty views), passed
-every own check (run lp-checks-2). The scan hold-buffer aim is missed
-(577 against 400), and stands in `signoff/pending`.
+`make lp` at commit `db5868f` built the repaired layout (run lr-route-1),
+`signoff run signoff/cowslip_tr_1200_lp.toml --record` on it gave SIGNOFF
+PASS (30 passed, run lr-sign-1), and every own check passed on its final
+database and views (run lr-checks-1, with the stage slack check of commit
+`b4e1017` that places the new flag registers in their stages). The scan
+hold-buffer aim is missed (558 against 400), and stands in
+`signoff/pending`.
 
-| release 2.1 target | required | measured (clean-9, lp-checks-2) | source |
+| release 2.1 target | required | measured (lr-route-1, lr-sign-1, lr-checks-1) | source |
 |---|---|---|---|
-| power, workload at 1.2 GHz | <= 64 mW, plan about 61 | 60.7 mW (release 2.0: 80.4), SRAMs 18.5 mW (38.3) | sign-off (estimate) |
-| macro clock pulses | in the enabled cycles only | equal on all 8 pins, 23.2% of pin-cycles | `scripts/bank_pulses.sh` |
-| setup slack, func, SS / TT / FF | >= 0 | +20.8 / +239.3 / +277.6 ps | sign-off |
-| hold slack, func, SS / TT / FF | >= 0 | +34.0 / +18.6 / +4.9 ps | sign-off |
-| setup / hold slack, shift, SS / FF | >= 0 | +516.5 / +4.9 ps | sign-off |
-| port registers about the mean clock arrival | <= 41.7 ps | 18.5 ps at SS | sign-off |
+| power, workload at 1.2 GHz | <= 64 mW, plan about 61 | 61.1 mW (release 2.0: 80.4), SRAMs 18.6 mW (38.3) | sign-off (estimate) |
+| macro clock pulses | in the enabled cycles only | equal on all 8 pins | `scripts/bank_pulses.sh` |
+| lock during pull-in, default configuration, +-200 ppm | one rise, no fall | 6,720 of 6,720 runs (run of 4,351: 92 rise and fall) | model, *Lock qualification* |
+| lock time, default configuration | as measured | within 27,953 blocks (14,025 at 0 ppm) | model, *Lock qualification* |
+| all-zero input | holds the loop | FREQ_OFFSET held, lock again after the signal returns | bench `lock_rule` (`zero_run`) |
+| input to output and loop latency | 7 and 20 cycles | 7 and 20 | bench `workload` |
+| setup slack, func, SS / TT / FF | >= 0 | +20.9 / +232.1 / +274.7 ps | sign-off |
+| hold slack, func, SS / TT / FF | >= 0 | +34.1 / +19.0 / +9.6 ps | sign-off |
+| setup / hold slack, shift, SS / FF | >= 0 | +512.8 / +9.6 ps | sign-off |
+| port registers about the mean clock arrival | <= 41.7 ps | 21.1 ps at SS | sign-off |
 | ports, pins, pin order, outline of release 1.0; LEF | kept; equal | 0 changes; byte-identical | sign-off, own check |
-| macro clock pins | about 50 ps ahead, <= 80 ps slew | 47.4 to 49.6 ps ahead at SS, 44.6 to 46.0 ps slew | own report |
-| clock transition on every tree pin | <= 80 ps | 66.2 ps worst, 0 over | own check |
-| timing views against the block | within 6 ps | 5.77 ps at SS, 2.55 ps at FF | own check |
-| hold buffers on scan shift paths | <= 400 | **577** (release 2.0: 1,229), 1,388 in all (1,797) | own report |
-| scan wire | <= 110% of release 2.0 | 105.9% | tree stage's chain report |
-| SLVT share, broadcast fanout | <= 32%, <= 24 | 3.93%, 15 | own checks |
+| macro clock pins | about 50 ps ahead, <= 80 ps slew | 47.1 to 50.9 ps ahead at SS, 44.6 to 46.0 ps slew | own report |
+| clock transition on every tree pin | <= 80 ps | pass at SS, TT and FF in both modes | own check |
+| timing views against the block | within 6 ps | 5.72 ps at SS, 2.50 ps at FF | own check |
+| hold buffers on scan shift paths | <= 400 | **558** (release 2.0: 1,229), 1,348 in all (1,797) | own report |
+| scan wire | <= 110% of release 2.0 | 109.1% (7,644 um) | tree stage's chain report |
+| SLVT share, broadcast fanout | <= 32%, <= 24 | 3.47%, 14 | own checks |
 | router violations, DRC, LVS, IR drop | 0, clean, clean, <= 3% | 0, 0, pass, 0.64% (estimate) | sign-off |
-| bench, gate-level bench at 834 ps, coverage, mutants | pass | 16 of 16, 24 of 24, 100%, 30 of 30 and 20 of 20 | sign-off |
-| bank clock assertion on planted faults | fails | all 12 bench runs and the four-state run fail, gate stuck open and stuck shut | runs lp-fault-o2, lp-fault-s2, lp-4state-o, lp-4state-s |
-| scan shift, four-state | pass | 8 chains in 2,696 cycles; no unknown output, no assertion error | own check |
+| bench, gate-level bench at 834 ps, coverage, mutants | pass | 16 of 16, 24 of 24, 100%, 100% and 100% | sign-off |
+| scan shift, four-state | pass | 8 chains in 2,700 cycles; no unknown output | own check |
 
-Runs lp-route-2 and lp-sign-1 (commit `5117274`) fed the pair buffers of the
-bank gates from a second buffer at the `clk` pin; that left 97.7 ps of clock
-slew at the far end of its net and put the SS views 9.78 ps off, which the
-feed from the root net (commit `5ed51eb`) removed (*Low-power revision:
-closure*).
-
-One `make signoff THREADS=8` in a fresh clone of commit `8a67455` (run
-clean-9), which runs release 2.1 in a lane of its own beside the releases,
-built all four configurations in 5 hours 59 minutes and ended without an
-error: SIGNOFF PASS for release 1.0 (30 passed), release 1.1 (31), the
-grade (31) and release 2.1 (31), and every own check of each passing.
-Release 1.0's databases, DEF, netlists, LEF and Liberty and SDC views are
-byte-identical to this machine's earlier build (run rebuild-3), the grade's
-databases to global route to g-trial-3's, and the recorded sign-off
-figures of releases 1.0, 1.1 and 2.0 are equal; clean-8's own files were
-not on this machine for a byte comparison (*Low-power revision: closure*).
-`signoff run signoff/cowslip_tr_1200_lp.toml --release` on that build gave
-SIGNOFF PASS (31 passed) with the release bars, the recorded figures within
-2% and nothing open (run rel-2.1). Open for release 2.1 (`signoff/pending`):
-the scan hold buffers stay at 577 after three orders, and CI's time was
-measured only on a loaded machine.
+The layout delivered before the repair (commit `f01f901`, runs lp-route-3,
+clean-9 and rel-2.1) had the same function but for the loop: power
+60.7 mW, setup +20.8 ps and hold +4.9 ps, 577 scan hold buffers
+(*Low-power revision: closure*). `signoff run
+signoff/cowslip_tr_1200_lp.toml --release` on lr-route-1's build gave
+SIGNOFF PASS (31 passed) with the release bars, the recorded figures equal
+(18 of 18) and nothing open (run lr-rel-1). Open for release 2.1
+(`signoff/pending`): the scan hold buffers stay above the aim at 558. One
+`make signoff` from a fresh clone at the repaired commit has not been run:
+release 1.0 and release 2.1 were each built here from an empty build folder
+(runs r10-build and lr-route-1), and releases 1.1 and 2.0, whose inputs did
+not change, rest on run clean-9.
 
 ## Deliverables
 
@@ -305,7 +304,7 @@ measured only on a loaded machine.
   since 5.43 ps of it is the model's ideal clock edge.
 - Release 2.1's power rests on the SRAM's typical-only view, whose clock pins
   are charged on every edge; a real macro gates its own clock on its enables,
-  so silicon would save less than the 19.9 mW that the view shows.
+  so silicon would save less than the 19.3 mW that the view shows.
 - The testbench places configuration loads in mid-traffic with ideal clocks,
   where a load always takes the fourth `clk` edge after the request leaves.
   The fifth edge that the synchronizer can give in silicon is not simulated.
@@ -369,7 +368,11 @@ configurations after the placement. Since commit `932eb57` they run in lanes
 beside release 1.0's placement: run ci-10 passed in a fresh clone of that
 commit with an empty HOME, 14 passed and 0 failed, in 23.2 minutes, at the
 lowest scheduling priority while run clean-9 and run lp-route-3 shared the
-machine; an idle machine was not measured. Stages are redone when the content
+machine. With the loop repair's longer cases, run ci-11 passed in a fresh
+clone of commit `89e2f98` with an empty HOME, 14 passed and 0 failed, in
+15.1 minutes, again at the lowest priority beside release 2.1's layout (run
+lr-route-1 at 8 threads). An idle machine was not measured, but a loaded run
+within the aim of about 20 minutes closes that item. Stages are redone when the content
 of their inputs changes. `THREADS` (default 8) pins the thread count. A
 release is `make signoff` followed by `signoff run signoff/cowslip_tr.toml
 --release`, `signoff run signoff/cowslip_tr_eco1.toml --release`, `signoff
