@@ -249,9 +249,10 @@ width:
 
 A sum carries no timing when it is empty, as it is for the three masked
 blocks after a core reset and on all-zero input. An empty phase moves neither
-``integ`` nor ``f``, reads 0 in PHASE and is outside the lock threshold. Releases 1.0, 1.1 and 2.0 have no empty flag,
-and the CORDIC gives ``e = 18,183`` for an empty sum, which those loops
-integrate like any other phase.
+``integ`` nor ``f``, reads 0 in PHASE and is outside the lock threshold.
+Releases 1.0, 1.1 and 2.0 have no empty flag, and the CORDIC gives
+``e = 18,183`` for an empty sum, which those loops integrate like any other
+phase.
 
 CORDIC
 ~~~~~~
@@ -310,9 +311,9 @@ Lock detector
 For each valid phase the detector compares ``|e|`` with LOCK_THRESHOLD in
 stage L1, where the result is registered with the gain products, and the
 phase is inside when it is not empty and ``|e|`` is less than the threshold.
-The counters step in L2. A counter of consecutive phases inside the threshold (the inside count,
-saturating at 255) and one of consecutive phases outside it (the outside
-count, saturating at 15) each clear on the other kind. A third counter, the
+The counters step in L2. A counter of consecutive phases inside the threshold
+(the inside count, saturating at 255) and one of consecutive phases outside
+it (the outside count, saturating at 15) each clear on the other kind. A third counter, the
 extension count of 14 bits, steps on every inside phase that finds the inside
 count at 255, stops at 12,287 and clears with the inside count, on an outside
 phase or a core reset.
