@@ -188,6 +188,14 @@ nothing open.
 PASS`` (run lr-pulses-1). The routed picture ``runs/lp_routed.png`` is
 lr-route-1's.
 
+CI
+--
+
+Run ci-11 (``.ci/run`` in a fresh clone of ``89e2f98`` with an empty HOME,
+at the lowest priority beside lr-route-1) passed, 14 passed and 0 failed, in
+908 seconds. Run ci-12 (a fresh clone of ``e853e96``, an empty HOME, nothing
+else running) passed, 14 passed and 0 failed, in 1,004 seconds.
+
 Still open
 ----------
 

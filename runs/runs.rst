@@ -81,6 +81,7 @@ lr-sign-1    b4e1017  SIGNOFF PASS     +20.9     0         +9.6 FF    0         
 lr-checks-1  b4e1017  checks PASS      +20.9     0         +9.6 FF    0         0      185.76 x 92.88 um
 lr-rel-1     b4e1017  SIGNOFF PASS     +20.9     0         +9.6 FF    0         0      185.76 x 92.88 um
 ci-11        89e2f98  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
+ci-12        e853e96  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -195,4 +196,5 @@ lr-study-1 and lr-study-2 the first lock studies over seeds 1 to 5 and 6 to
 with empty sums held, lr-function its bench, coverage and mutants, lr-route-1
 its layout with the loop repair, lr-sign-1 its sign-off with ``--record``,
 lr-checks-1 its own checks, lr-rel-1 its release run (``--release``), and
-ci-11 CI in a fresh clone (*Loop repair*).
+ci-11 and ci-12 CI in fresh clones, beside the layout and on an idle
+machine (*Loop repair*).

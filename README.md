@@ -371,8 +371,9 @@ lowest scheduling priority while run clean-9 and run lp-route-3 shared the
 machine. With the loop repair's longer cases, run ci-11 passed in a fresh
 clone of commit `89e2f98` with an empty HOME, 14 passed and 0 failed, in
 15.1 minutes, again at the lowest priority beside release 2.1's layout (run
-lr-route-1 at 8 threads). An idle machine was not measured, but a loaded run
-within the aim of about 20 minutes closes that item. Stages are redone when the content
+lr-route-1 at 8 threads), and run ci-12 passed in a fresh clone of commit
+`e853e96` with an empty HOME on an otherwise idle machine, 14 passed and 0
+failed, in 16.7 minutes, within the aim of about 20. Stages are redone when the content
 of their inputs changes. `THREADS` (default 8) pins the thread count. A
 release is `make signoff` followed by `signoff run signoff/cowslip_tr.toml
 --release`, `signoff run signoff/cowslip_tr_eco1.toml --release`, `signoff
