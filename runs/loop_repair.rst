@@ -188,6 +188,13 @@ nothing open.
 PASS`` (run lr-pulses-1). The routed picture ``runs/lp_routed.png`` is
 lr-route-1's.
 
+At commit ``c0e9e99``, ``make lp THREADS=8`` and ``make final views
+THREADS=8`` in this checkout found every stage of release 2.1 and of release
+1.0 up to date, so both builds are those of the committed inputs. Run
+lr-fresh (``make lp-synth THREADS=8`` in a fresh clone of ``c0e9e99`` with an
+empty build folder) gave a synthesized netlist, cases and release cases
+byte-identical to lr-route-1's.
+
 CI
 --
 

@@ -82,6 +82,7 @@ lr-checks-1  b4e1017  checks PASS      +20.9     0         +9.6 FF    0         
 lr-rel-1     b4e1017  SIGNOFF PASS     +20.9     0         +9.6 FF    0         0      185.76 x 92.88 um
 ci-11        89e2f98  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
 ci-12        e853e96  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
+lr-fresh     c0e9e99  synthesis        n/a       n/a       n/a        n/a       n/a    n/a
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -197,4 +198,5 @@ with empty sums held, lr-function its bench, coverage and mutants, lr-route-1
 its layout with the loop repair, lr-sign-1 its sign-off with ``--record``,
 lr-checks-1 its own checks, lr-rel-1 its release run (``--release``), and
 ci-11 and ci-12 CI in fresh clones, beside the layout and on an idle
-machine (*Loop repair*).
+machine, and lr-fresh release 2.1's sources and synthesis in a fresh clone,
+byte-identical to lr-route-1's (*Loop repair*).
