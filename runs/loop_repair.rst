@@ -67,6 +67,69 @@ one rise and no fall, within 27,953 blocks. Run lr-study-3 is the committed
 ``model/lock_study.py`` over the same 6,720 signals, whose table is in the
 specification.
 
+Lock beyond the study
+---------------------
+
+``runs/lock_runs.py`` replays both rules on the reference model of release
+2.1's sources, as the lock study does, on other signals (commit
+``05b5b69``, 14 processes):
+
+- ls-fast-1: the interface's fast-lock settings loaded before the first
+  block, 45,000 blocks, the study's ten tables at -200, -100, -90, 0, +90,
+  +100 and +200 ppm and timings 0 to 28/16 in steps of 4/16, 560 runs at
+  four lanes and 560 at two;
+- ls-tables-1: the default configuration, 40,000 blocks, tables of seeds 11
+  to 30 at -200, -100, 0, +100 and +200 ppm and timings 0 to 30/16 in steps
+  of 2/16, 1,600 runs;
+- ls-random-1: the default configuration, 50,000 blocks, 1,000 pull-ins,
+  each on a table of its own (seeds 31 to 1,030) at an offset drawn within
+  +-200 ppm and a timing drawn from the 32;
+- ls-zero-1: the default configuration at 0 ppm, 40,000 blocks, 300 tables
+  (seeds 1,031 to 1,330) at drawn timings;
+- ls-long-1: the lock study's 6,720 signals over 80,000 blocks.
+
+==================  =====  ==========  =============  ============  ==========  =============
+run                 runs   12,543 not  12,543 rose    latest first  4,351 not   4,351 rose
+                           locked at   and fell       lock          locked at   and fell
+                           the end                                  the end
+==================  =====  ==========  =============  ============  ==========  =============
+ls-fast-1, 4 lanes  560    51          8              44,827        1           14
+ls-fast-1, 2 lanes  560    110         49             43,298        36          109
+ls-tables-1         1,600  0           0              25,787        0           27
+ls-random-1         1,000  3           6              29,190        1           22
+ls-zero-1           300    0           0              14,078        0           0
+ls-long-1           6,720  0           0              27,953        0           92
+==================  =====  ==========  =============  ============  ==========  =============
+
+Blocks count from 1 at the first block after the reset, as in the study.
+At the fast-lock settings, 43 of the 51 runs at four lanes without lock at
+the end never locked in 45,000 blocks (71 of 110 at two lanes), the latest
+lock came at block 44,827 (seed 1, +200 ppm, timing 28/16), and the falls
+include seed 5, +100 ppm, timing 28/16 (rise at 17,002, fall at 24,494) and
+seed 10, +100 ppm, timing 0 (rise at 13,026, fall at 25,112). The interface
+says that these settings do not assure lock at any lane count.
+
+At the default configuration the study's own signals hold their locks to
+block 80,000, so its figures stand, but they are the longest over its ten
+tables and not bounds. Of the 1,000 random pull-ins, 6 saw lock fall after
+it rose:
+
+======  =======  ======  ==================================================
+seed    offset   timing  lock events (blocks)
+======  =======  ======  ==================================================
+159     -135.5   15/16   rise 18,805, fall 19,672, rise 32,256
+210     -103.2   25/16   rise 15,828, fall 19,403, rise 32,036, fall 48,071
+532     +187.6   7/16    rise 20,126, fall 29,678, rise 42,229
+578     +106.0   27/16   rise 29,190, fall 45,292
+742     -64.2    3/16    rise 17,435, fall 20,850, rise 33,484
+820     +28.3    20/16   rise 20,553, fall 40,627
+======  =======  ======  ==================================================
+
+Four of them rose again, the latest at block 42,229, and three were out of
+lock at block 50,000. The documents give these figures beside the study's, and
+the miss of one rise and no fall on such tables stands in
+``signoff/pending``.
+
 Cases
 -----
 

@@ -83,6 +83,11 @@ lr-rel-1     b4e1017  SIGNOFF PASS     +20.9     0         +9.6 FF    0         
 ci-11        89e2f98  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
 ci-12        e853e96  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
 lr-fresh     c0e9e99  synthesis        n/a       n/a       n/a        n/a       n/a    n/a
+ls-fast-1    05b5b69  model            n/a       n/a       n/a        n/a       n/a    n/a
+ls-tables-1  05b5b69  model            n/a       n/a       n/a        n/a       n/a    n/a
+ls-random-1  05b5b69  model            n/a       n/a       n/a        n/a       n/a    n/a
+ls-zero-1    05b5b69  model            n/a       n/a       n/a        n/a       n/a    n/a
+ls-long-1    05b5b69  model            n/a       n/a       n/a        n/a       n/a    n/a
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -200,3 +205,8 @@ lr-checks-1 its own checks, lr-rel-1 its release run (``--release``), and
 ci-11 and ci-12 CI in fresh clones, beside the layout and on an idle
 machine, and lr-fresh release 2.1's sources and synthesis in a fresh clone,
 byte-identical to lr-route-1's (*Loop repair*).
+ls-fast-1, ls-tables-1, ls-random-1, ls-zero-1 and ls-long-1 are lock runs
+on release 2.1's model beside the lock study (``runs/lock_runs.py``): the
+fast-lock settings at four and two lanes, tables of seeds 11 to 30, 1,000
+random pull-ins, 300 tables at 0 ppm, and the study's signals over 80,000
+blocks (*Loop repair*, *Lock beyond the study*).
