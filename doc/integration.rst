@@ -625,8 +625,12 @@ in release 2.0. At the default configuration the lock study saw lock within
 27,953 blocks of a core reset (14,025 at 0 ppm) on raised-cosine QPSK
 (roll-off 0.2, symbols at 14 LSB) over ten symbol tables, all 32 start
 timings and offsets up to 200 ppm, with no lock-acquired event during
-pull-in that a lock-lost event follows (*Cowslip-TR interface*, *Register
-map*, and *Lock qualification* in the specification).
+pull-in that a lock-lost event follows. These are the longest times over the
+study's tables, not bounds. Other symbol sequences of the same kind can take
+longer (29,190 blocks at +106 ppm and 14,078 at 0 ppm were seen, runs
+ls-random-1 and ls-zero-1), and in 6 of 1,000 such pull-ins lock fell again
+after it rose (*Cowslip-TR interface*, *Register map*, and *Lock
+qualification* in the specification).
 
 ==============================  ===========================  ===========================
 item                            1.2 GHz grade                release 2.1

@@ -134,22 +134,26 @@ without any register access.
 
 Lock rises on the 12,543rd consecutive valid phase inside LOCK_THRESHOLD and
 falls on the 15th consecutive phase outside it (*Lock detector* in the
-specification). A phase from an empty sum, such as all-zero input gives,
-counts as outside and leaves FREQ_OFFSET as it is, so lock falls during a
-loss of signal and comes back once the signal returns. At the default
-configuration the lock study (*Lock qualification*) saw lock within 27,953
-blocks of a core reset (14,025 at 0 ppm), with one lock-acquired event and no
-lock-lost event, on raised-cosine QPSK (roll-off 0.2, symbols at 14 LSB) over
-ten symbol tables, all 32 start timings and offsets up to 200 ppm. This is
-release 2.1's rule. Releases 1.1 and 2.0 set lock on the 4,351st phase and
-release 1.0 on the 255th, and with either rule lock can rise and fall during
-pull-in. Those releases integrate an empty sum as a phase of 18,183, so a
-long run of all-zero input drives their frequency word hundreds of ppm off,
-and lock need not return until a core reset.
+specification). This is release 2.1's rule. A phase from an empty sum, such
+as all-zero input gives, counts as outside and leaves FREQ_OFFSET as it is,
+so lock falls during a loss of signal and comes back once the signal
+returns. At the default configuration the lock study (*Lock qualification*)
+saw lock within 27,953 blocks of a core reset (14,025 at 0 ppm), with one
+lock-acquired event and no lock-lost event, on raised-cosine QPSK (roll-off
+0.2, symbols at 14 LSB) over ten symbol tables, all 32 start timings and
+offsets up to 200 ppm. These are the longest times over the study's tables,
+not bounds. Other symbol sequences of the same kind can take longer (29,190
+blocks at +106 ppm and 14,078 at 0 ppm were seen, runs ls-random-1 and
+ls-zero-1), and in 6 of 1,000 such pull-ins lock fell again after it rose.
+Releases 1.1 and 2.0 set lock on the 4,351st phase and release 1.0 on the
+255th, and with either rule lock can rise and fall during pull-in. Those
+releases integrate an empty sum as a phase of 18,183, so a long run of
+all-zero input drives their frequency word hundreds of ppm off, and lock
+need not return until a core reset.
 
-Most testbench cases that wait for lock use the fast-lock settings below. At
-two lanes they do not assure lock on every signal, since lock can come late,
-not at all, or fall again.
+Most testbench cases that wait for lock use the fast-lock settings below.
+They do not assure lock on every signal, at any lane count, since lock can
+come late, not at all, or fall again.
 
 ==============  ==========  ==========  ==========  ==============
 DETECTOR_LANES  WINDOW      KP          KI          LOCK_THRESHOLD

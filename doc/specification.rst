@@ -379,7 +379,16 @@ undid was 8,327 phases (-100 ppm), and the run is 1.51 times that. Every one
 of the 6,720 runs ended in lock with one rise and no fall, while the run of
 4,351 phases rose and fell in 92 of them. Lock came within 14,025 blocks of
 the reset at 0 ppm and within 27,953 blocks at any offset, the longest at
-+200 ppm.
++200 ppm. Over 80,000 blocks the same signals gave the same locks and no fall
+(run ls-long-1).
+
+These lock times are the longest over the study's ten tables, not bounds.
+Other symbol sequences of the same kind can take longer and can lose lock
+again. On 1,000 pull-ins of 50,000 blocks, each on a table of its own at a
+random offset within +-200 ppm and a random timing (run ls-random-1), the
+latest first lock came at block 29,190 (+106 ppm), and in 6 lock fell again
+867 to 20,074 blocks after it rose, 3 of them out of lock at the end. At
+0 ppm, 300 runs on other tables locked within 14,078 blocks (run ls-zero-1).
 
 .. include:: lock_qualification.rst
 

@@ -184,29 +184,31 @@ and with a repaired loop (*Low-power revision of the 1.2 GHz grade* in
 `doc/low_power.rst`). The loop holds on an empty moving sum, so all-zero
 input no longer drives the frequency word away, and lock needs 12,543
 consecutive phases inside the threshold, so that it does not rise and fall
-during pull-in (*Normalization* and *Lock qualification* in the
-specification). The RTL changes are the patches `eco/sram_clock_gating.patch`
-and `eco/loop_repair.patch`, applied after the lock qualification patch to a
-copy, so releases 1.0, 1.1 and 2.0 build as they were. `make lp` synthesizes
-the patched RTL with release 1.1's settings, places it on release 1.0's core
-and closes it with the grade's stages (`runs/lp_trials.rst`,
-`runs/lp_closure.rst`, `runs/loop_repair.rst`). Its database and views are
-under `build/cowslip_tr_1200_lp/`.
+during pull-in on the lock study's signals (*Normalization* and *Lock
+qualification* in the specification). The RTL changes are the patches
+`eco/sram_clock_gating.patch` and `eco/loop_repair.patch`, applied after the
+lock qualification patch to a copy, so releases 1.0, 1.1 and 2.0 build as
+they were. `make lp` synthesizes the patched RTL with release 1.1's
+settings, places it on release 1.0's core and closes it with the grade's
+stages (`runs/lp_trials.rst`, `runs/lp_closure.rst`,
+`runs/loop_repair.rst`). Its database and views are under
+`build/cowslip_tr_1200_lp/`.
 
 `make lp` at commit `db5868f` built the repaired layout (run lr-route-1),
 `signoff run signoff/cowslip_tr_1200_lp.toml --record` on it gave SIGNOFF
 PASS (30 passed, run lr-sign-1), and every own check passed on its final
 database and views (run lr-checks-1, with the stage slack check of commit
 `b4e1017` that places the new flag registers in their stages). The scan
-hold-buffer aim is missed (558 against 400), and stands in
-`signoff/pending`.
+hold-buffer aim is missed (558 against 400), and lock falls again after it
+rises on 6 of 1,000 symbol tables outside the lock study (run ls-random-1).
+Both stand in `signoff/pending`.
 
 | release 2.1 target | required | measured (lr-route-1, lr-sign-1, lr-checks-1) | source |
 |---|---|---|---|
 | power, workload at 1.2 GHz | <= 64 mW, plan about 61 | 61.1 mW (release 2.0: 80.4), SRAMs 18.6 mW (38.3) | sign-off (estimate) |
 | macro clock pulses | in the enabled cycles only | equal on all 8 pins | `scripts/bank_pulses.sh` |
-| lock during pull-in, default configuration, +-200 ppm | one rise, no fall | 6,720 of 6,720 runs (run of 4,351: 92 rise and fall) | model, *Lock qualification* |
-| lock time, default configuration | as measured | within 27,953 blocks (14,025 at 0 ppm) | model, *Lock qualification* |
+| lock during pull-in, default configuration, +-200 ppm | one rise, no fall | study's tables: 6,720 of 6,720 runs (run of 4,351: 92 rise and fall), none falling by block 80,000 (ls-long-1). Other tables: 994 of 1,000 (ls-random-1), **not met** | model, *Lock qualification* |
+| lock time, default configuration | as measured | within 27,953 blocks (14,025 at 0 ppm) on the study's tables, the longest seen and not a bound. Other tables: first lock up to 29,190 blocks (ls-random-1), 14,078 at 0 ppm (ls-zero-1) | model, *Lock qualification* |
 | all-zero input | holds the loop | FREQ_OFFSET held, lock again after the signal returns | bench `lock_rule` (`zero_run`) |
 | input to output and loop latency | 7 and 20 cycles | 7 and 20 | bench `workload` |
 | setup slack, func, SS / TT / FF | >= 0 | +20.9 / +232.1 / +274.7 ps | sign-off |
@@ -231,7 +233,8 @@ clean-9 and rel-2.1) had the same function but for the loop: power
 signoff/cowslip_tr_1200_lp.toml --release` on lr-route-1's build gave
 SIGNOFF PASS (31 passed) with the release bars, the recorded figures equal
 (18 of 18) and nothing open (run lr-rel-1). Open for release 2.1
-(`signoff/pending`): the scan hold buffers stay above the aim at 558. One
+(`signoff/pending`): the scan hold buffers stay above the aim at 558, and
+lock can fall after it rises on symbol tables outside the lock study. One
 `make signoff` from a fresh clone at the repaired commit has not been run:
 release 1.0 and release 2.1 were each built here from an empty build folder
 (runs r10-build and lr-route-1), and releases 1.1 and 2.0, whose inputs did
@@ -276,7 +279,10 @@ not change, rest on run clean-9.
   and 2.0 set lock on a run of 4,351 phases, which still rises and falls on
   some signals near 100 ppm. Release 2.1's run of 12,543 phases removed it
   from every run of the lock study, at the cost of about 8,192 more blocks
-  to lock than release 2.0 (*Lock qualification*).
+  to lock than release 2.0 (*Lock qualification*). On other symbol tables
+  of the same kind, lock still fell after it rose in 6 of 1,000 pull-ins,
+  867 to 20,074 blocks after the rise (run ls-random-1), so release 2.1
+  misses its target of one rise and no fall there (`signoff/pending`).
 - Releases 1.0, 1.1 and 2.0 integrate the phase of an empty moving sum,
   18,183, as a timing error. A long run of all-zero blocks (a loss of signal
   or a flush at the deskew stage) then drives the frequency word hundreds of
