@@ -271,6 +271,9 @@ Still open
 
 - Scan hold buffers: 558 against the aim of 400 (``signoff/pending``).
 - The lock time and the run's margin rest on the model and ten symbol
-  tables of one kind of signal. A signal whose pull-in keeps the phase
-  inside for more than 12,543 phases before a slip would still rise and fall.
+  tables of one kind of signal. On other tables of that kind lock fell after
+  it rose in 6 of 1,000 pull-ins (run ls-random-1, ``signoff/pending``), and
+  the first lock came up to block 29,190, past the study's 27,953. No RTL
+  simulation of such signals was run; the RTL matches the model on every
+  bench case.
 - Releases 1.0, 1.1 and 2.0 keep both loop faults.
