@@ -264,7 +264,9 @@ CI
 Run ci-11 (``.ci/run`` in a fresh clone of ``89e2f98`` with an empty HOME,
 at the lowest priority beside lr-route-1) passed, 14 passed and 0 failed, in
 908 seconds. Run ci-12 (a fresh clone of ``e853e96``, an empty HOME, nothing
-else running) passed, 14 passed and 0 failed, in 1,004 seconds.
+else running) passed, 14 passed and 0 failed, in 1,004 seconds. Run ci-13 (a fresh clone
+of ``9907e96``, with the lock runs' documents, an empty HOME, nothing else
+running) passed, 14 passed and 0 failed, in 979 seconds.
 
 Still open
 ----------

@@ -88,6 +88,7 @@ ls-tables-1  05b5b69  model            n/a       n/a       n/a        n/a       
 ls-random-1  05b5b69  model            n/a       n/a       n/a        n/a       n/a    n/a
 ls-zero-1    05b5b69  model            n/a       n/a       n/a        n/a       n/a    n/a
 ls-long-1    05b5b69  model            n/a       n/a       n/a        n/a       n/a    n/a
+ci-13        9907e96  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -209,4 +210,5 @@ ls-fast-1, ls-tables-1, ls-random-1, ls-zero-1 and ls-long-1 are lock runs
 on release 2.1's model beside the lock study (``runs/lock_runs.py``): the
 fast-lock settings at four and two lanes, tables of seeds 11 to 30, 1,000
 random pull-ins, 300 tables at 0 ppm, and the study's signals over 80,000
-blocks (*Loop repair*, *Lock beyond the study*).
+blocks (*Loop repair*, *Lock beyond the study*). ci-13 is CI in a fresh
+clone of ``9907e96``.
