@@ -379,8 +379,9 @@ clone of commit `89e2f98` with an empty HOME, 14 passed and 0 failed, in
 15.1 minutes, again at the lowest priority beside release 2.1's layout (run
 lr-route-1 at 8 threads), and run ci-12 passed in a fresh clone of commit
 `e853e96` with an empty HOME on an otherwise idle machine, 14 passed and 0
-failed, in 16.7 minutes, within the aim of about 20. Stages are redone when the content
-of their inputs changes. `THREADS` (default 8) pins the thread count. A
+failed, in 16.7 minutes, within the aim of about 20. Run ci-13 passed in
+the same way on commit `9907e96` in 16.3 minutes. Stages are redone when the
+content of their inputs changes. `THREADS` (default 8) pins the thread count. A
 release is `make signoff` followed by `signoff run signoff/cowslip_tr.toml
 --release`, `signoff run signoff/cowslip_tr_eco1.toml --release`, `signoff
 run signoff/cowslip_tr_1200.toml --release` and `signoff run
