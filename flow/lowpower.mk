@@ -1,9 +1,10 @@
 LP_BUILD := build/cowslip_tr_1200_lp
 LP_SOURCE := $(LP_BUILD)/source
 LP_RELEASE := $(LP_BUILD)/release
-LP_PATCHES := eco/lock_qualification.patch eco/sram_clock_gating.patch eco/loop_repair.patch
-# release 1.0's cases with the phases of empty sums held, as the revision's loop holds them
-LP_RELEASE_PATCH := eco/loop_repair_release.patch
+LP_PATCHES := eco/lock_qualification.patch eco/sram_clock_gating.patch eco/loop_repair.patch eco/lock_mean.patch
+# release 1.0's cases with the phases of empty sums held, as the revision's loop holds them, and the
+# revision's LOCK_THRESHOLD reset value
+LP_RELEASE_PATCHES := eco/loop_repair_release.patch eco/lock_mean_release.patch
 LP_NETLIST := $(LP_BUILD)/synth_patched/cowslip_tr.v
 
 .PHONY: lp-source lp-synth lp-early lp-bench lp-trial lp lp-checks
@@ -21,7 +22,7 @@ $(LP_BUILD)/patch/settings: pnr-force
 # the grade's sources with the bank clock gates on top of the lock change, their cases at the grade's period
 lp-source: $(LP_BUILD)/design.json
 
-$(LP_BUILD)/patch/inputs.sha256: $(LP_PATCHES) $(LP_RELEASE_PATCH) $(filter-out $(GRADE_PATCH) $(GRADE_BUILD)/patch/settings,$(GRADE_SOURCE_INPUTS)) \
+$(LP_BUILD)/patch/inputs.sha256: $(LP_PATCHES) $(LP_RELEASE_PATCHES) $(filter-out $(GRADE_PATCH) $(GRADE_BUILD)/patch/settings,$(GRADE_SOURCE_INPUTS)) \
   $(LP_BUILD)/patch/settings
 
 $(LP_BUILD)/design.json: $(LP_BUILD)/patch/inputs.sha256
@@ -34,7 +35,7 @@ $(LP_BUILD)/design.json: $(LP_BUILD)/patch/inputs.sha256
 	cd $(LP_SOURCE) && python3 model/make_cases.py > $(CURDIR)/$(LP_BUILD)/patch/cases.log
 	cp -r rtl model design.json $(LP_RELEASE)/
 	cp -r tests/cases $(LP_RELEASE)/tests/
-	patch -d $(LP_RELEASE) -p1 --quiet --no-backup-if-mismatch < $(LP_RELEASE_PATCH)
+	for patch in $(LP_RELEASE_PATCHES); do patch -d $(LP_RELEASE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 flow/set_clock_period.py $(LP_RELEASE)/design.json clk $(GRADE_CLK_NS)
 	cd $(LP_RELEASE) && python3 model/make_cases.py > $(CURDIR)/$(LP_BUILD)/patch/release_cases.log
 	python3 eco/design_paths.py $(LP_SOURCE) $(LP_RELEASE)/tests/cases > $@

@@ -61,7 +61,7 @@ set stages {
   C7     {^u_cordic\.g_stage\[7\]\.}
   C8     {^u_cordic\.g_stage\[8\]\.}
   C9     {^u_cordic\.(g_stage\[9\]\.|phase\[|phase_empty_reg)}
-  L1     {^u_loop_filter\.(proportional|step|phase_inside|l1_phase|l1_empty|l1_valid|u_l1_gate)}
+  L1     {^u_loop_filter\.(proportional|step|phase_inside|magnitude_sum|l1_phase|l1_empty|l1_valid|u_l1_gate|u_mean_gate)}
   L2     {^u_loop_filter\.(frequency|integrator|inside_count|outside_count|extension_count|lock|last_phase|u_integrator_gate|u_lock_gate)}
   N1     {^u_nco\.(phase\[|pending_|fn|u_n1_gate)}
   N2     {^u_nco\.(n2_|u_n2_gate)}
