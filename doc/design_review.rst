@@ -7,8 +7,9 @@ specification. No requirement was eased. The last column names the test or
 run that covers the finding. Findings DR-15 to DR-18 came from a second
 reading of the plan, DR-19 to DR-23 from the reading of the plan for the
 lock change of release 1.1, DR-24 to DR-27 from the reading of the plan
-for the 1.2 GHz speed grade, and DR-28 to DR-30 from the reading of the plan
-for its low-power revision (release 2.1).
+for the 1.2 GHz speed grade, DR-28 to DR-30 from the reading of the plan
+for its low-power revision (release 2.1), and DR-31 to DR-36 from the
+reading of release 2.1's lock rule on the mean phase magnitude.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +304,63 @@ for its low-power revision (release 2.1).
      - runs lp-trial-1 and lp-trial-2 (*Low-power revision: trials*) and the
        hold-buffer account of the final database (*Low-power revision:
        closure*), against release 2.0's 1,229 scan buffers
+   * - DR-31
+     - A mean cleared on a core reset reads as settled during the first
+       1,400 or so phases of a pull-in, so lock can come at the shortest
+       possible time on a pull-in whose first phases turn (12,567 blocks at
+       -90 to +100 ppm at the fast-lock settings).
+     - medium
+     - A core reset sets the sum to 2^26, the mean of half a turn that a run
+       of empty phases leaves, so the mean must fall below the threshold
+       before any phase counts inside.
+     - the fast-lock lock times of ``make_cases.py --lock-times`` (runs
+       lm-cases-0 and lm-function), the lock study (lm-study-1) and every
+       bench case that locks from a core reset
+   * - DR-32
+     - The mean responds slowly, so a loss of timing that the loop recovers
+       from within some hundreds of phases, such as one jump of the signal
+       timing by one sample at the fast-lock settings, raises no lock-lost
+       event, and lock falls hundreds of blocks after a real loss of timing.
+     - medium
+     - No change of the rule, since a faster fall brings back the falls on
+       the swings of the phase. The specification and interface state when
+       lock falls and that it holds through a cycle slip, with the measured
+       delays.
+     - runs lm-jump-1, lm-noise-1 and lm-loss-1 (lock falls after a jump,
+       random samples or zeros at the default configuration, and rises
+       again); bench ``lock_irq`` (two jumps 600 blocks apart end lock)
+   * - DR-33
+     - The lock times, the bench's lock waits and the reason for the run of
+       12,543 come from the per-phase rule, and a study signal at +200 ppm
+       locks later than the waits allow.
+     - medium
+     - The lock study and the runs beside it are run again with the mean
+       rule, the documents give their figures, and the waits grow to 8,192
+       blocks of pull-in at the fast-lock settings and 36,864 blocks at the
+       default configuration.
+     - runs lm-study-1, lm-random-1, lm-mt-1, lm-long-1 and lm-fast-1; the
+       bench's waits (run lm-function)
+   * - DR-34
+     - Release 1.0's cases in the bench's ``release`` run read LOCK_THRESHOLD
+       after a reset and expect 0x00004000.
+     - medium
+     - Release 1.0's cases for the revision are generated with the new reset
+       value (``eco/lock_mean_release.patch``).
+     - bench ``release`` (run lm-function)
+   * - DR-35
+     - Software cannot read the mean that it sets the threshold on, and the
+       bench needs over 20,000 blocks to settle it on a constant phase.
+     - low
+     - No register is added. PHASE still gives ``|e|``, and ``apb_map``
+       settles the mean on a frozen loop's constant phase to test the
+       comparison at its boundary.
+     - bench ``apb_map``
+   * - DR-36
+     - Release 2.1's layouts with the per-phase rule and with the mean carry
+       the same name and ID, and a threshold value means a different thing
+       in each.
+     - low
+     - The documents name the per-phase layout by its commit and run, and
+       LOCK_THRESHOLD reads 0x00002000 after a reset only on the layout with
+       the mean.
+     - README, *Known limitations*; bench ``apb_map`` (reset values read)

@@ -605,8 +605,8 @@ the history banks gated inside the macro (*Low-power revision of the 1.2 GHz
 grade*). ``make lp`` writes its database, DEF, netlist and GDS under
 ``build/cowslip_tr_1200_lp/final/`` and the same set of views as the grade
 under ``build/cowslip_tr_1200_lp/views/``. The figures below come from the
-layout with the loop repair (run lr-route-1), on which sign-off and every
-own check passed (runs lr-sign-1 and lr-checks-1).
+layout with lock on the mean phase magnitude (run lm-route-1), on which
+sign-off and every own check passed (runs lm-sign-1 and lm-checks-1).
 
 Nothing that an integrator places or connects changes. The LEF is
 byte-identical to release 1.0's, so outline, pins, pin order, reserved M7
@@ -615,45 +615,44 @@ of the grade. The ``clk`` period, the port budgets, registers, resets and
 latencies are the grade's. The gates and their feed sit inside the macro and
 add no port, constraint or mode.
 
-Two changes of the loop reach software. A block of all-zero samples, as a
+Three changes of the loop reach software. A block of all-zero samples, as a
 deskew stage gives during a loss of signal or a flush, no longer moves the
 frequency word: the loop holds, lock falls after 15 such phases with a
 lock-lost event, and it rises again with one lock-acquired event once the
-signal returns. Lock rises on the 12,543rd consecutive phase inside the
-threshold instead of the 4,351st, so it comes about 8,192 blocks later than
-in release 2.0. At the default configuration the lock study saw lock within
-27,953 blocks of a core reset (14,025 at 0 ppm) on raised-cosine QPSK
-(roll-off 0.2, symbols at 14 LSB) over ten symbol tables, all 32 start
-timings and offsets up to 200 ppm, with no lock-acquired event during
-pull-in that a lock-lost event follows. These are the longest times over the
-study's tables, not bounds. Other symbol sequences of the same kind can take
-longer (29,190 blocks at +106 ppm and 14,078 at 0 ppm were seen, runs
-ls-random-1 and ls-zero-1), and in 6 of 1,000 such pull-ins lock fell again
-after it rose (*Cowslip-TR interface*, *Register map*, and *Lock
-qualification* in the specification).
+signal returns. A phase counts inside when the mean of ``|e|`` over about
+2,048 phases is below LOCK_THRESHOLD, whose reset value is 0x00002000 (1/8
+turn). A driver that writes LOCK_THRESHOLD must write a threshold on that
+mean, not on each phase. Lock rises on the 12,543rd consecutive phase inside
+instead of the 4,351st, so it comes some 8,000 to 12,000 blocks later than
+in release 2.0, and it holds while the loop tracks. At the default
+configuration the lock study saw lock within 29,494 blocks of a core
+reset (18,151 at 0 ppm), and other signals of the same kind up to
+28,321 blocks, each with one lock-acquired event and no lock-lost
+event. These are the longest times seen, not bounds (*Cowslip-TR
+interface*, *Register map*, and *Lock qualification* in the specification).
 
 ==============================  ===========================  ===========================
 item                            1.2 GHz grade                release 2.1
 ==============================  ===========================  ===========================
-``clk`` insertion at SS         163.0 / 192.5 / 214.8 ps     174.3 / 195.5 / 217.2 ps
-``clk`` insertion at FF         113.4 / 131.6 / 147.7 ps     119.9 / 134.3 / 150.4 ps
-``clk`` skew at SS / FF         51.7 / 34.3 ps               42.9 / 30.5 ps
-port registers about the mean   -29.5 to +15.6 ps (SS)       -20.1 to +12.7 ps (SS)
-power, workload (estimate)      80.4 mW                      61.1 mW
+``clk`` insertion at SS         163.0 / 192.5 / 214.8 ps     161.8 / 193.9 / 219.9 ps
+``clk`` insertion at FF         113.4 / 131.6 / 147.7 ps     113.6 / 133.3 / 153.0 ps
+``clk`` skew at SS / FF         51.7 / 34.3 ps               58.2 / 39.4 ps
+port registers about the mean   -29.5 to +15.6 ps (SS)       -18.1 to +13.4 ps (SS)
+power, workload (estimate)      80.4 mW                      61.2 mW
 static IR drop, worst rail      1.30%                        0.64%
-scan chains                     672 (six), 673, and 168      674 (seven) and 168
+scan chains                     672 (six), 673, and 168      677, 678 (six) and 168
 ==============================  ===========================  ===========================
 
-The chip's clock tree matches release 2.1's mean ``clk`` insertion, 3.0 ps
+The chip's clock tree matches release 2.1's mean ``clk`` insertion, 1.4 ps
 later at SS than the grade's. The scan chains keep their pins. The loop
-repair adds 13 scan flops, so each ``clk`` chain holds 674 flops, an even
-length, and passes data uninverted, where the grade's 673-flop chain
-inverts. The flops are ordered anew, so test patterns are generated for
-release 2.1's own chains. The power and IR figures rest on the
+repair and the mean add 40 scan flops, so ``clk`` chain 0 holds 677 flops
+and inverts, as the grade's 673-flop chain does, while chains 1 to 6 hold
+678 and pass data uninverted. The flops are ordered anew, so test patterns
+are generated for release 2.1's own chains. The power and IR figures rest on the
 SRAM's typical-only view and the specification's 3 mW per SRAM. That view
 charges every clock edge, while a real macro gates its own clock on its
 enables, so the saving in silicon would be smaller than the view shows. The
 timing views at SS differ from the block by up to 5.72 ps beyond the
 derate's share (``out_*`` setup), and at FF by up to 2.50 ps, within the
-own check's 6 ps as in the releases and the grade (run lr-checks-1,
-*Loop repair* in the run records).
+own check's 6 ps as in the releases and the grade (run lm-checks-1,
+*Lock on the mean phase magnitude* in the run records).

@@ -105,7 +105,8 @@ address  name             access  needs     fields
 0x00C    KI               RW      write     bits 7:0 ``ki_mantissa``, bits 11:8 ``ki_shift``
 0x010    WINDOW           RW      write     bits 9:0 window ``W`` in valid blocks, 64 to 512 (other bits ignored)
                                   in range
-0x014    LOCK_THRESHOLD   RW      write     bits 15:0 threshold on the phase magnitude, 2^-16 turn
+0x014    LOCK_THRESHOLD   RW      write     bits 15:0 threshold on the mean phase magnitude, 2^-16 turn
+                                            (on each phase's ``|e|`` before release 2.1)
 0x018    IRQ_STATUS       RW1C    no        bit 0 lock acquired, bit 1 lock lost (sticky)
 0x01C    IRQ_ENABLE       RW      no        bits 1:0 enable of each IRQ_STATUS bit
 0x020    CORE_READY       RO      no        bit 0 synchronized core-ready
@@ -132,33 +133,39 @@ register, so it follows either register at the next ``pclk`` edge.
 ``sts_lock`` follows the core's lock within four ``pclk`` cycles
 without any register access.
 
-Lock rises on the 12,543rd consecutive valid phase inside LOCK_THRESHOLD and
-falls on the 15th consecutive phase outside it (*Lock detector* in the
-specification). This is release 2.1's rule. A phase from an empty sum, such
-as all-zero input gives, counts as outside and leaves FREQ_OFFSET as it is,
-so lock falls during a loss of signal and comes back once the signal
-returns. At the default configuration the lock study (*Lock qualification*)
-saw lock within 27,953 blocks of a core reset (14,025 at 0 ppm), with one
+Lock rises on the 12,543rd consecutive valid phase inside and falls on the
+15th consecutive phase outside (*Lock detector* in the specification). In
+release 2.1 a phase is inside when the mean of ``|e|`` over about 2,048
+phases, itself included, is below LOCK_THRESHOLD. Lock therefore holds
+through a brief swing of the phase or a cycle slip that the loop follows,
+and it falls some hundreds of blocks after the signal's timing is lost. A
+phase from an empty sum, such as all-zero input gives, counts as outside and
+leaves FREQ_OFFSET as it is, so lock falls 15 phases after the sum has
+emptied and comes back once the signal returns. At the default
+configuration the lock study (*Lock qualification*) saw lock within
+29,494 blocks of a core reset (18,151 at 0 ppm), with one
 lock-acquired event and no lock-lost event, on raised-cosine QPSK (roll-off
 0.2, symbols at 14 LSB) over ten symbol tables, all 32 start timings and
-offsets up to 200 ppm. These are the longest times over the study's tables,
-not bounds. Other symbol sequences of the same kind can take longer (29,190
-blocks at +106 ppm and 14,078 at 0 ppm were seen, runs ls-random-1 and
-ls-zero-1), and in 6 of 1,000 such pull-ins lock fell again after it rose.
-Releases 1.1 and 2.0 set lock on the 4,351st phase and release 1.0 on the
-255th, and with either rule lock can rise and fall during pull-in. Those
-releases integrate an empty sum as a phase of 18,183, so a long run of
-all-zero input drives their frequency word hundreds of ppm off, and lock
-need not return until a core reset.
+offsets up to 200 ppm. Over 5,030 pull-ins on other signals of the
+same kind at two to four lanes, lock rose once and never fell, the latest at
+block 28,321. These are the longest times seen, not bounds.
+
+Releases 1.0 to 2.0 compare each phase's ``|e|`` with the threshold, whose
+reset value there is 1/4 turn. Releases 1.1 and 2.0 set lock on the 4,351st
+phase and release 1.0 on the 255th, and with either rule lock can rise and
+fall during pull-in. Those releases integrate an empty sum as a phase of
+18,183, so a long run of all-zero input drives their frequency word hundreds
+of ppm off, and lock need not return until a core reset.
 
 Most testbench cases that wait for lock use the fast-lock settings below.
-They do not assure lock on every signal, at any lane count, since lock can
-come late, not at all, or fall again.
+They do not assure lock on every signal, at any lane count. At two lanes
+with the fast-lock settings the loop slipped by a symbol after lock rose in
+55 of 560 runs (run lm-fast-1), and lock held.
 
 ==============  ==========  ==========  ==========  ==============
 DETECTOR_LANES  WINDOW      KP          KI          LOCK_THRESHOLD
 ==============  ==========  ==========  ==========  ==============
-2 or 3          0x00000100  0x00000DDD  0x000002BF  0x00004000
+2 or 3          0x00000100  0x00000DDD  0x000002BF  0x00002000
 4               0x00000040  0x00000F9E  0x000005C2  0x00001000
 ==============  ==========  ==========  ==========  ==============
 

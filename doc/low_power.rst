@@ -5,8 +5,9 @@ Release 2.1 is the 1.2 GHz grade with the clocks of the four history banks
 gated to the cycles in which each bank is used, and with its scan chains
 ordered by clock arrival. Its limits are the sign-off level
 ``cowslip_tr_1200_lp``, which are the grade's with a goal of at most 64 mW on
-the workload. Its loop holds on empty sums and sets lock on a longer run
-(*Loop repair* below). The ``clk`` period, port budgets, latencies, SLVT cap,
+the workload. Its loop holds on empty sums, and lock takes a longer run of
+phases whose mean magnitude lies inside the threshold (*Loop repair* and
+*Lock on the mean* below). The ``clk`` period, port budgets, latencies, SLVT cap,
 footprint and pins are release 2.0's, and releases 1.0, 1.1 and 2.0 build
 unchanged beside it.
 
@@ -15,8 +16,9 @@ item                                   release 2.0                  release 2.1
 =====================================  ===========================  ==============================
 sign-off level                         ``cowslip_tr_1200``          ``cowslip_tr_1200_lp``
 build folder                           ``build/cowslip_tr_1200``    ``build/cowslip_tr_1200_lp``
-RTL                                    release 1.1's                release 1.1's with bank gates
-                                                                    and the loop repair
+RTL                                    release 1.1's                release 1.1's with bank gates,
+                                                                    the loop repair and the lock
+                                                                    on the mean
 macro clock pins                       ``clk`` through a buffer     a gate per pin
 scan order                             by location                  by location, then by arrival
 workload power at 1.2 GHz (goal)       80.4 mW (estimate)           at most 64 mW
@@ -37,6 +39,19 @@ arrays. The bench's ``release`` run plays release 1.0's cases, which the
 patch ``eco/loop_repair_release.patch`` generates with the same hold on
 empty sums, since every core reset gives three empty phases and the loop of
 release 2.1 leaves release 1.0's from there.
+
+Lock on the mean
+----------------
+
+The patch ``eco/lock_mean.patch`` is applied after the loop repair patch.
+Stage L1 keeps a running mean of ``|e|`` over about 2,048 phases, 27 scan
+flops behind a clock gate of their own, and a phase counts inside when the
+mean is below LOCK_THRESHOLD, whose reset value becomes 0x00002000 (*Lock
+detector* in the specification). The run of 12,543 and the fall on 15
+outside phases stay. The patch also carries the model, the cases, the
+testbench's case of its own symbol table (``phase_swing``) and the lock
+study. The patch ``eco/lock_mean_release.patch`` generates release 1.0's
+cases for the ``release`` run with the new reset value.
 
 Bank clock gates
 ----------------
@@ -95,12 +110,13 @@ Closure
 routed-repair and final scripts, and writes the views. The trial judged the
 bank clocks, the gate enables, the hold buffers by class, the scan wire and
 the power before routing (run record *Low-power revision: trials*). The
-routed revision with the loop repair meets setup with +20.9 ps at SS and
-hold with +9.6 ps at FF, draws 61.1 mW on the workload against release
-2.0's 80.4 mW (estimate), and keeps 558 hold buffers on scan paths against
-1,229 (runs lr-route-1 and lr-sign-1, *Loop repair* in the run records).
-The macro clock pins arrive at 144.6 to 148.4 ps at SS, 47 to 51 ps ahead
-of the register mean, with at most 66.8 ps of slew on any tree pin. A first layout fed the pair buffers
+routed revision with lock on the mean meets setup with +20.2 ps at SS and
+hold with +8.7 ps at FF, draws 61.2 mW on the workload against release
+2.0's 80.4 mW (estimate), and keeps 557 hold buffers on scan paths against
+1,229 (runs lm-route-1 and lm-sign-1, *Lock on the mean phase magnitude* in
+the run records). The macro clock pins arrive at 145.3 to 147.6 ps at SS,
+46 to 49 ps ahead of the register mean, with at most 68.4 ps of slew on any
+tree pin. A first layout fed the pair buffers
 from a second buffer at the ``clk`` pin (run lp-route-2), which left 98 ps
 of slew at the far end of its net and loaded the clock port, so the clock
 slew and timing view checks failed; the feed from the root net replaced it.

@@ -308,10 +308,15 @@ sample. Register FREQ_OFFSET returns its bits 39:8, so one unit there is
 Lock detector
 ~~~~~~~~~~~~~
 
-For each valid phase the detector compares ``|e|`` with LOCK_THRESHOLD in
-stage L1, where the result is registered with the gain products, and the
-phase is inside when it is not empty and ``|e|`` is less than the threshold.
-The counters step in L2. A counter of consecutive phases inside the threshold
+For each valid phase, frozen or not, stage L1 steps a running mean of the
+phase magnitude and compares it with LOCK_THRESHOLD. A 27-bit sum ``S``
+becomes ``S + m - floor(S / 2^11)``, where ``m`` is ``|e|`` for a phase that
+is not empty and 32,768 (half a turn) for an empty one. The mean ``M`` is
+``floor(S / 2^11)`` after that step, in units of 2^-16 turn, so it is a
+first-order average with a time constant of 2,048 phases. The result is
+registered with the gain products, and the phase is inside when it is not
+empty and ``M`` is less than the threshold. A core reset clears ``S``. The
+counters step in L2. A counter of consecutive phases inside the threshold
 (the inside count, saturating at 255) and one of consecutive phases outside
 it (the outside count, saturating at 15) each clear on the other kind. A third counter, the
 extension count of 14 bits, steps on every inside phase that finds the inside
@@ -323,12 +328,21 @@ extension count at 12,287, which is the 12,543rd consecutive phase inside
 (255 + 12,288). It is cleared when the outside count reaches 15. A core reset
 clears lock and the three counters. Each rise of lock is a lock-acquired
 event and each fall outside a reset a lock-lost event. A change of
-LOCK_THRESHOLD leaves the counters and lock as they are.
+LOCK_THRESHOLD leaves the mean, the counters and lock as they are.
 
-Releases 1.1 and 2.0 have a 12-bit extension count and set lock on the
-4,351st phase inside (255 + 4,096). Release 1.0 has no extension count and
-sets lock when the inside count reaches 255. The three runs are compared in
-*Lock qualification*.
+The mean, not each phase alone, is compared, because with two detector
+lanes the phase of the moving sum has pattern-dependent self-noise. While
+the loop tracks, it can swing past a quarter turn for 15 to more than 100
+consecutive phases and come back without a slip. Such a swing lifts ``M``
+by a few thousand at most, while a phase that turns during pull-in keeps
+``M`` near a quarter turn. An empty phase enters as half a turn, so a loss of signal
+raises the mean and lock returns only once the loop has pulled in again.
+
+Releases 1.0 to 2.0 compare ``|e|`` of each phase with the threshold, whose
+reset value there is a quarter turn. Releases 1.1 and 2.0 have a 12-bit
+extension count and set lock on the 4,351st phase inside (255 + 4,096).
+Release 1.0 has no extension count and sets lock when the inside count
+reaches 255. The runs are compared in *Lock qualification*.
 
 Loop design
 ~~~~~~~~~~~
@@ -368,27 +382,62 @@ to every lock time (first table below). That run was chosen on one symbol
 table, and on others lock can still rise, fall and rise again during
 pull-in.
 
-Release 2.1 sets lock on the 12,543rd phase, 255 on the inside count and
-12,288 on the extension count. The run was chosen on the lock study of the
-second table below: the reference model of release 2.1 at the default
-configuration, from a core reset, over 40,000 blocks of raised-cosine QPSK
-of the loop study's kind (roll-off 0.2, symbols at 14 LSB, two samples per
-symbol) on ten symbol tables of 8,192 symbols, at all 32 start timings and
-21 offsets from -200 to +200 ppm. There the longest inside run that a fall
-undid was 8,327 phases (-100 ppm), and the run is 1.51 times that. Every one
-of the 6,720 runs ended in lock with one rise and no fall, while the run of
-4,351 phases rose and fell in 92 of them. Lock came within 14,025 blocks of
-the reset at 0 ppm and within 27,953 blocks at any offset, the longest at
-+200 ppm. Over 80,000 blocks the same signals gave the same locks and no fall
-(run ls-long-1).
+Release 2.1 compares the mean of ``|e|`` over about 2,048 phases with the
+threshold (*Lock detector*) and sets lock on the 12,543rd phase inside, 255
+on the inside count and 12,288 on the extension count. The lock study of the
+second table below runs its reference model at the default configuration
+from a core reset over 60,000 blocks of raised-cosine QPSK of the loop
+study's kind (roll-off 0.2, symbols at 14 LSB, two samples per symbol), on
+ten symbol tables of 8,192 symbols, at all 32 start timings and 21 offsets
+from -200 to +200 ppm (run lm-study-1). Every one of the 6,720 runs ends
+in lock with one rise and no fall. Lock came within 18,151 blocks of the
+reset at 0 ppm and within 29,494 blocks at any offset, the longest at
++175 ppm. The run of 12,543 was chosen
+with the per-phase comparison, 1.51 times the longest inside run that a fall
+undid there (8,327 phases). With the mean, the longest such run is 2,235
+phases, and after the rise the mean stayed below 4,998 against the threshold
+of 8,192.
 
-These lock times are the longest over the study's ten tables, not bounds.
-Other symbol sequences of the same kind can take longer and can lose lock
-again. On 1,000 pull-ins of 50,000 blocks, each on a table of its own at a
-random offset within +-200 ppm and a random timing (run ls-random-1), the
-latest first lock came at block 29,190 (+106 ppm), and in 6 lock fell again
-867 to 20,074 blocks after it rose, 3 of them out of lock at the end. At
-0 ppm, 300 runs on other tables locked within 14,078 blocks (run ls-zero-1).
+The rule was also run on other signals, each over at least 60,000 blocks
+from a core reset (*Lock on the mean phase magnitude* in the run records):
+lm-random-1 on tables of seeds 31 to 1,030 at a random offset and timing,
+lm-mt-1 on a second source at a random seed, offset and timing, lm-long-1
+on the second source with tables that do not repeat within 4,000,000
+blocks, lm-named-1 on six signals on which the per-phase comparison failed,
+and lm-fast-1 at the fast-lock settings on the study's tables. The second
+source draws its symbols from ``std::mt19937_64`` and shapes them with a
+tabulated raised cosine of the same roll-off.
+
+===========  =====  =====  =================  =================  ======================
+run          lanes  runs   one rise, no fall  latest first lock  largest mean after lock
+===========  =====  =====  =================  =================  ======================
+lm-random-1  2      1,000  1,000              28,055             6,495
+lm-mt-1      2      3,000  3,000              28,321             6,607
+lm-mt-1      3      500    500                26,990             3,619
+lm-mt-1      4      500    500                24,596             1,224
+lm-long-1    2      16     16                 24,150             6,545
+lm-long-1    4      8      8                  24,036             757
+lm-named-1   2      6      6                  23,118             6,470
+lm-fast-1    2      560    560                18,565             6,086
+lm-fast-1    4      560    560                17,672             719
+===========  =====  =====  =================  =================  ======================
+
+At four lanes the fast-lock threshold is 4,096. On the 5,030 runs at the
+default configuration, the per-phase comparison rose and fell, or never
+rose, in 39.
+
+These lock times are the longest seen, not bounds, and other signals of the
+same kind can take longer.
+
+Lock holds through a swing of the phase that the loop follows, and through
+a cycle slip that the loop recovers from at once. In 2 of 1,000 random
+pull-ins the loop slipped by one symbol long after lock rose, and lock held
+(run lm-random-1). A disturbance that lasts longer ends lock. Lock fell 490
+to 1,424 blocks after a jump of the signal timing by one sample and 631 to 4,427 blocks after random
+samples replaced the signal (runs lm-jump-1 and lm-noise-1, 200 pull-ins
+each, jump or noise 5,000 blocks after the rise), and within 547 blocks of
+the first block of all-zero input (lm-loss-1). After each, lock rose again
+within 20,636 blocks of the signal's return.
 
 .. include:: lock_qualification.rst
 

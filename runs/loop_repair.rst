@@ -248,8 +248,8 @@ with ``record`` comparing its 18 figures with lr-sign-1's (18 of 18) and
 nothing open.
 
 ``scripts/bank_pulses.sh`` on lr-function's models gave ``BANK PULSES
-PASS`` (run lr-pulses-1). The routed picture ``runs/lp_routed.png`` is
-lr-route-1's.
+PASS`` (run lr-pulses-1). The routed picture ``runs/lp_routed.png`` was
+lr-route-1's until the layout with lock on the mean replaced it.
 
 At commit ``c0e9e99``, ``make lp THREADS=8`` and ``make final views
 THREADS=8`` in this checkout found every stage of release 2.1 and of release

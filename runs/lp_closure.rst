@@ -34,9 +34,9 @@ byte-identical to release 1.0's.
 
 .. figure:: lp_routed.png
 
-   The routed revision of runs lp-route-3 and clean-9, which have the same
-   DEF (``flow/layout_image.tcl``; it replaces lp-route-2's picture, which
-   stays in the file's history). Registers are coloured by unit:
+   The routed revision with lock on the mean, run lm-route-1
+   (``flow/layout_image.tcl``; the pictures of lp-route-2, lp-route-3 and
+   lr-route-1 stay in the file's history). Registers are coloured by unit:
    green the X interpolators (north), yellow the Y interpolators (south),
    turquoise the NCO, brown the detector, orange the averager, pink the
    CORDIC, olive the loop filter and blue the input, output, APB and

@@ -89,6 +89,26 @@ ls-random-1  05b5b69  model            n/a       n/a       n/a        n/a       
 ls-zero-1    05b5b69  model            n/a       n/a       n/a        n/a       n/a    n/a
 ls-long-1    05b5b69  model            n/a       n/a       n/a        n/a       n/a    n/a
 ci-13        9907e96  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
+lm-cases-0   n/a      model            n/a       n/a       n/a        n/a       n/a    n/a
+lm-route-0   n/a      stopped          n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
+lm-function  n/a      bench PASS       n/a       n/a       n/a        n/a       n/a    n/a
+lm-fail-1    n/a      bench FAIL       n/a       n/a       n/a        n/a       n/a    n/a
+lm-route-1   783f497  routed           +20.2     0         +8.7 FF    0         0      185.76 x 92.88 um
+lm-sign-1    783f497  SIGNOFF PASS     +20.2     0         +8.7 FF    0         0      185.76 x 92.88 um
+lm-checks-1  783f497  checks PASS      +20.2     0         +8.7 FF    0         0      185.76 x 92.88 um
+lm-pulses-1  783f497  pulses PASS      n/a       n/a       n/a        n/a       n/a    n/a
+lm-rel-1     783f497  SIGNOFF PASS     +20.2     0         +8.7 FF    0         0      185.76 x 92.88 um
+lm-named-1   645e866  model            n/a       n/a       n/a        n/a       n/a    n/a
+lm-random-1  645e866  model            n/a       n/a       n/a        n/a       n/a    n/a
+lm-mt-1      645e866  model            n/a       n/a       n/a        n/a       n/a    n/a
+lm-long-1    645e866  model            n/a       n/a       n/a        n/a       n/a    n/a
+lm-fast-1    645e866  model            n/a       n/a       n/a        n/a       n/a    n/a
+lm-loss-1    645e866  model            n/a       n/a       n/a        n/a       n/a    n/a
+lm-jump-1    645e866  model            n/a       n/a       n/a        n/a       n/a    n/a
+lm-noise-1   645e866  model            n/a       n/a       n/a        n/a       n/a    n/a
+lm-slip-1    783f497  model            n/a       n/a       n/a        n/a       n/a    n/a
+lm-study-1   783f497  model            n/a       n/a       n/a        n/a       n/a    n/a
+ci-14        645e866  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -212,3 +232,16 @@ fast-lock settings at four and two lanes, tables of seeds 11 to 30, 1,000
 random pull-ins, 300 tables at 0 ppm, and the study's signals over 80,000
 blocks (*Loop repair*, *Lock beyond the study*). ci-13 is CI in a fresh
 clone of ``9907e96``.
+The lm runs belong to *Lock on the mean phase magnitude*. lm-cases-0 is the
+fast-lock lock times of the first mean rule, whose sum a core reset cleared,
+and lm-route-0 its layout, stopped in the repair on global route. lm-function is the
+bench, coverage and mutants of the sources of ``783f497`` in a scratch
+clone, and lm-fail-1 the new case ``phase_swing`` played on the RTL of
+``cb3e923``. lm-route-1 is ``make lp THREADS=8`` from synthesis, whose
+netlist is byte-identical to that of ``783f497``, lm-sign-1 its sign-off
+with ``--record``, lm-checks-1 its own checks, lm-pulses-1 the bank pulse
+count on its sign-off's models, and lm-rel-1 its release run. lm-named-1 to
+lm-noise-1 are ``runs/lock_runs.py`` studies, lm-slip-1 a trace of the
+two cycle slips of lm-random-1, and lm-study-1 the lock study, all on the
+model of ``783f497``'s sources. ci-14 is CI in a fresh clone of
+``645e866``.

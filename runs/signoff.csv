@@ -34,19 +34,19 @@ cowslip_tr_1200,wire_length_um,220122
 cowslip_tr_1200_lp,bench_io_latency_cycles,7
 cowslip_tr_1200_lp,bench_loop_latency_cycles,20
 cowslip_tr_1200_lp,bench_samples_per_cycle,3.9992
-cowslip_tr_1200_lp,cell_area_um2,8937.03
+cowslip_tr_1200_lp,cell_area_um2,8942.22
 cowslip_tr_1200_lp,core_area_um2,17253.4
 cowslip_tr_1200_lp,die_area_um2,18065.2
-cowslip_tr_1200_lp,excepted_endpoints,2308
+cowslip_tr_1200_lp,excepted_endpoints,2364
 cowslip_tr_1200_lp,exceptions,20
-cowslip_tr_1200_lp,hold_slack_ns,0.009594
+cowslip_tr_1200_lp,hold_slack_ns,0.008667
 cowslip_tr_1200_lp,max_delays_ns,6.77451
 cowslip_tr_1200_lp,period_ns,0.833333
-cowslip_tr_1200_lp,power_mw,61.103
-cowslip_tr_1200_lp,setup_slack_ns,0.020914
-cowslip_tr_1200_lp,synth_cells,62519
-cowslip_tr_1200_lp,timed_endpoints,20458
-cowslip_tr_1200_lp,wire_length_um,221510
+cowslip_tr_1200_lp,power_mw,61.1619
+cowslip_tr_1200_lp,setup_slack_ns,0.020198
+cowslip_tr_1200_lp,synth_cells,62760
+cowslip_tr_1200_lp,timed_endpoints,20568
+cowslip_tr_1200_lp,wire_length_um,221360
 cowslip_tr_eco1,bench_io_latency_cycles,7
 cowslip_tr_eco1,bench_loop_latency_cycles,20
 cowslip_tr_eco1,bench_samples_per_cycle,3.9992

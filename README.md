@@ -180,65 +180,67 @@ model's ideal clock edge.
 Release 2.1, the level `cowslip_tr_1200_lp`, is the 1.2 GHz grade with the
 clocks of the four history banks gated to the cycles in which each bank is
 written or read, with its scan chains ordered again after the clock tree,
-and with a repaired loop (*Low-power revision of the 1.2 GHz grade* in
-`doc/low_power.rst`). The loop holds on an empty moving sum, so all-zero
-input no longer drives the frequency word away, and lock needs 12,543
-consecutive phases inside the threshold, so that it does not rise and fall
-during pull-in on the lock study's signals (*Normalization* and *Lock
-qualification* in the specification). The RTL changes are the patches
-`eco/sram_clock_gating.patch` and `eco/loop_repair.patch`, applied after the
-lock qualification patch to a copy, so releases 1.0, 1.1 and 2.0 build as
-they were. `make lp` synthesizes the patched RTL with release 1.1's
-settings, places it on release 1.0's core and closes it with the grade's
-stages (`runs/lp_trials.rst`, `runs/lp_closure.rst`,
-`runs/loop_repair.rst`). Its database and views are under
-`build/cowslip_tr_1200_lp/`.
+with a repaired loop and with lock on the mean phase magnitude
+(*Low-power revision of the 1.2 GHz grade* in `doc/low_power.rst`). The loop
+holds on an empty moving sum, so all-zero input no longer drives the
+frequency word away. A phase counts inside when the mean of `|e|` over about
+2,048 phases is below LOCK_THRESHOLD (reset value 1/8 turn), and lock needs
+12,543 such phases in a row, so it rises once and does not fall while the
+loop tracks (*Normalization*, *Lock detector* and *Lock qualification* in
+the specification). The RTL changes are the patches
+`eco/sram_clock_gating.patch`, `eco/loop_repair.patch` and
+`eco/lock_mean.patch`, applied after the lock qualification patch to a copy,
+so releases 1.0, 1.1 and 2.0 build as they were. `make lp` synthesizes the
+patched RTL with release 1.1's settings, places it on release 1.0's core and
+closes it with the grade's stages (`runs/lp_trials.rst`,
+`runs/lp_closure.rst`, `runs/loop_repair.rst`, `runs/lock_mean.rst`). Its
+database and views are under `build/cowslip_tr_1200_lp/`.
 
-`make lp` at commit `db5868f` built the repaired layout (run lr-route-1),
-`signoff run signoff/cowslip_tr_1200_lp.toml --record` on it gave SIGNOFF
-PASS (30 passed, run lr-sign-1), and every own check passed on its final
-database and views (run lr-checks-1, with the stage slack check of commit
-`b4e1017` that places the new flag registers in their stages). The scan
-hold-buffer aim is missed (558 against 400), and lock falls again after it
-rises on 6 of 1,000 symbol tables outside the lock study (run ls-random-1).
-Both stand in `signoff/pending`.
+`make lp` built the layout with the mean rule from synthesis (run
+lm-route-1, whose synthesized netlist is byte-identical to that of commit
+`783f497`), `signoff run signoff/cowslip_tr_1200_lp.toml --record` on it
+gave SIGNOFF PASS (30 passed, run lm-sign-1), and every own check passed
+on its final database and views (run lm-checks-1). The scan hold-buffer aim is missed (557 against 400), and the scan wire is
+111.7% of release 2.0's against at most 110%, because the tree stage bounds
+each chain against its own order by location, which on this placement
+already takes 3.8% more wire than release 2.0's chains. Both stand in
+`signoff/pending`.
 
-| release 2.1 target | required | measured (lr-route-1, lr-sign-1, lr-checks-1) | source |
+| release 2.1 target | required | measured (lm-route-1, lm-sign-1, lm-checks-1) | source |
 |---|---|---|---|
-| power, workload at 1.2 GHz | <= 64 mW, plan about 61 | 61.1 mW (release 2.0: 80.4), SRAMs 18.6 mW (38.3) | sign-off (estimate) |
-| macro clock pulses | in the enabled cycles only | equal on all 8 pins | `scripts/bank_pulses.sh` |
-| lock during pull-in, default configuration, +-200 ppm | one rise, no fall | study's tables: 6,720 of 6,720 runs (run of 4,351: 92 rise and fall), none falling by block 80,000 (ls-long-1). Other tables: 994 of 1,000 (ls-random-1), **not met** | model, *Lock qualification* |
-| lock time, default configuration | as measured | within 27,953 blocks (14,025 at 0 ppm) on the study's tables, the longest seen and not a bound. Other tables: first lock up to 29,190 blocks (ls-random-1), 14,078 at 0 ppm (ls-zero-1) | model, *Lock qualification* |
+| power, workload at 1.2 GHz | <= 64 mW, plan about 61 | 61.2 mW (release 2.0: 80.4), SRAMs 18.7 mW (38.3) | sign-off (estimate) |
+| macro clock pulses | in the enabled cycles only | equal on all 8 pins, 23.9% of pin-cycles (lm-pulses-1) | `scripts/bank_pulses.sh` |
+| lock, default configuration, +-200 ppm | one rise, no fall | lock study: 6,720 of 6,720 runs (lm-study-1); other signals at two to four lanes: 5,030 of 5,030 runs (lm-random-1, lm-mt-1, lm-long-1, lm-named-1), where the per-phase rule of lr-route-1 rose and fell or never rose in 39 | model, *Lock qualification* |
+| lock time, default configuration | as measured | within 29,494 blocks (18,151 at 0 ppm) on the study's tables, first lock up to 28,321 blocks on the other signals, the longest seen and not bounds | model, *Lock qualification* |
+| lock through a swing of the phase | holds | seed 2599, +96.6 ppm, 17/16, to block 60,000: one rise at block 18,433 (per-phase rule: rise 14,487, fall 14,860) | bench `lock_rule` (`phase_swing`) |
 | all-zero input | holds the loop | FREQ_OFFSET held, lock again after the signal returns | bench `lock_rule` (`zero_run`) |
 | input to output and loop latency | 7 and 20 cycles | 7 and 20 | bench `workload` |
-| setup slack, func, SS / TT / FF | >= 0 | +20.9 / +232.1 / +274.7 ps | sign-off |
-| hold slack, func, SS / TT / FF | >= 0 | +34.1 / +19.0 / +9.6 ps | sign-off |
-| setup / hold slack, shift, SS / FF | >= 0 | +512.8 / +9.6 ps | sign-off |
-| port registers about the mean clock arrival | <= 41.7 ps | 21.1 ps at SS | sign-off |
+| setup slack, func, SS / TT / FF | >= 0 | +20.2 / +243.1 / +280.9 ps | sign-off |
+| hold slack, func, SS / TT / FF | >= 0 | +34.4 / +20.4 / +8.7 ps | sign-off |
+| setup / hold slack, shift, SS / FF | >= 0 | +557.6 / +8.7 ps | sign-off |
+| port registers about the mean clock arrival | <= 41.7 ps | 19.2 ps at SS | sign-off |
 | ports, pins, pin order, outline of release 1.0; LEF | kept; equal | 0 changes; byte-identical | sign-off, own check |
-| macro clock pins | about 50 ps ahead, <= 80 ps slew | 47.1 to 50.9 ps ahead at SS, 44.6 to 46.0 ps slew | own report |
-| clock transition on every tree pin | <= 80 ps | pass at SS, TT and FF in both modes | own check |
+| macro clock pins | about 50 ps ahead, <= 80 ps slew | 46.3 to 48.6 ps ahead at SS, 44.6 to 46.1 ps slew | own report |
+| clock transition on every tree pin | <= 80 ps | pass at SS, TT and FF in both modes, worst 68.4 ps | own check |
 | timing views against the block | within 6 ps | 5.72 ps at SS, 2.50 ps at FF | own check |
-| hold buffers on scan shift paths | <= 400 | **558** (release 2.0: 1,229), 1,348 in all (1,797) | own report |
-| scan wire | <= 110% of release 2.0 | 109.1% (7,644 um) | tree stage's chain report |
-| SLVT share, broadcast fanout | <= 32%, <= 24 | 3.47%, 14 | own checks |
+| hold buffers on scan shift paths | <= 400 | **557** (release 2.0: 1,229), 1,184 in all (1,797) | own report |
+| scan wire | <= 110% of release 2.0 | **111.7%** (7,827 um), **not met** | tree stage's chain report |
+| SLVT share, broadcast fanout | <= 32%, <= 24 | 3.98%, 15 | own checks |
 | router violations, DRC, LVS, IR drop | 0, clean, clean, <= 3% | 0, 0, pass, 0.64% (estimate) | sign-off |
 | bench, gate-level bench at 834 ps, coverage, mutants | pass | 16 of 16, 24 of 24, 100%, 100% and 100% | sign-off |
-| scan shift, four-state | pass | 8 chains in 2,700 cycles; no unknown output | own check |
+| scan shift, four-state | pass | 8 chains in 2,716 cycles; no unknown output | own check |
 
-The layout delivered before the repair (commit `f01f901`, runs lp-route-3,
-clean-9 and rel-2.1) had the same function but for the loop: power
-60.7 mW, setup +20.8 ps and hold +4.9 ps, 577 scan hold buffers
-(*Low-power revision: closure*). `signoff run
-signoff/cowslip_tr_1200_lp.toml --release` on lr-route-1's build gave
-SIGNOFF PASS (31 passed) with the release bars, the recorded figures equal
-(18 of 18) and nothing open (run lr-rel-1). Open for release 2.1
-(`signoff/pending`): the scan hold buffers stay above the aim at 558, and
-lock can fall after it rises on symbol tables outside the lock study. One
-`make signoff` from a fresh clone at the repaired commit has not been run:
-release 1.0 and release 2.1 were each built here from an empty build folder
-(runs r10-build and lr-route-1), and releases 1.1 and 2.0, whose inputs did
-not change, rest on run clean-9.
+The layouts before the mean rule had the same function but for lock, and
+the first of them also for the loop: lr-route-1 (commit `db5868f`, signed
+off in runs lr-sign-1 and lr-rel-1) at 61.1 mW, setup +20.9 ps and hold
++9.6 ps with 558 scan hold buffers, and lp-route-3 (commit `f01f901`, runs
+clean-9 and rel-2.1) at 60.7 mW. `signoff run signoff/cowslip_tr_1200_lp.toml --release` on lm-route-1's build gave SIGNOFF PASS (31 passed), the recorded figures equal (18 of 18) and nothing open (run lm-rel-1). Open for release 2.1
+(`signoff/pending`): the scan hold buffers stay above the aim at 557, and
+the scan wire above its bound at 111.7%. One
+`make signoff` from a fresh clone at the final commit has not been run:
+release 2.1 was built here from synthesis (run lm-route-1), release 1.0 from
+an empty build folder (run r10-build), and releases 1.1 and 2.0, whose
+inputs did not change, rest on run clean-9.
 
 ## Deliverables
 
@@ -262,6 +264,7 @@ not change, rest on run clean-9.
 | 1.2 GHz grade: GDS, LEF, Liberty (SS, FF, each with an early view), netlist, SPEF, SDC | `build/cowslip_tr_1200/views/` | `make grade` |
 | release 2.1: bank clock gating patch | `eco/sram_clock_gating.patch` | |
 | release 2.1: loop repair patch (RTL, model, cases, bench), and release 1.0's cases with empty sums held | `eco/loop_repair.patch`, `eco/loop_repair_release.patch` | |
+| release 2.1: lock on the mean phase magnitude (RTL, model, cases, bench, lock study), and release 1.0's cases with its reset value | `eco/lock_mean.patch`, `eco/lock_mean_release.patch` | |
 | release 2.1: patched sources and cases at 834 ps, synthesized netlist | `build/cowslip_tr_1200_lp/{source,release,synth_patched}/` | `make lp-source`, `make lp-synth` |
 | release 2.1: trial layout to global route | `build/cowslip_tr_1200_lp/` | `make lp-trial` |
 | release 2.1: routed database, DEF, netlist, GDS, stage tables, hold buffer and bank clock reports | `build/cowslip_tr_1200_lp/{route,eco,final}/` | `make lp` |
@@ -277,12 +280,14 @@ not change, rest on run clean-9.
   pull-in, each time with an interrupt event (*Loop design* in the
   specification). Release 1.0 does so a few times at +-200 ppm. Releases 1.1
   and 2.0 set lock on a run of 4,351 phases, which still rises and falls on
-  some signals near 100 ppm. Release 2.1's run of 12,543 phases removed it
-  from every run of the lock study, at the cost of about 8,192 more blocks
-  to lock than release 2.0 (*Lock qualification*). On other symbol tables
-  of the same kind, lock still fell after it rose in 6 of 1,000 pull-ins,
-  867 to 20,074 blocks after the rise (run ls-random-1), so release 2.1
-  misses its target of one rise and no fall there (`signoff/pending`).
+  some signals near 100 ppm. Release 2.1's layouts up to commit `cb3e923`
+  (runs lr-route-1 and lp-route-3) compare each phase alone, and their lock
+  can still fall while the loop tracks, or never rise (*Lock on the mean
+  phase magnitude* in `runs/lock_mean.rst`).
+- Release 2.1's lock holds through a cycle slip that the loop recovers from
+  at once, and falls some hundreds of blocks after the signal's timing is
+  lost (*Lock qualification*). At two lanes with the fast-lock settings the
+  loop slipped by a symbol after lock rose in 55 of 560 runs (lm-fast-1).
 - Releases 1.0, 1.1 and 2.0 integrate the phase of an empty moving sum,
   18,183, as a timing error. A long run of all-zero blocks (a loss of signal
   or a flush at the deskew stage) then drives the frequency word hundreds of
@@ -380,7 +385,9 @@ clone of commit `89e2f98` with an empty HOME, 14 passed and 0 failed, in
 lr-route-1 at 8 threads), and run ci-12 passed in a fresh clone of commit
 `e853e96` with an empty HOME on an otherwise idle machine, 14 passed and 0
 failed, in 16.7 minutes, within the aim of about 20. Run ci-13 passed in
-the same way on commit `9907e96` in 16.3 minutes. Stages are redone when the
+the same way on commit `9907e96` in 16.3 minutes, and run ci-14 on commit
+`645e866`, with the lock on the mean and its longer cases, in 18.0 minutes
+beside release 2.1's release run and lock study. Stages are redone when the
 content of their inputs changes. `THREADS` (default 8) pins the thread count. A
 release is `make signoff` followed by `signoff run signoff/cowslip_tr.toml
 --release`, `signoff run signoff/cowslip_tr_eco1.toml --release`, `signoff
