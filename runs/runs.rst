@@ -109,6 +109,7 @@ lm-noise-1   645e866  model            n/a       n/a       n/a        n/a       
 lm-slip-1    783f497  model            n/a       n/a       n/a        n/a       n/a    n/a
 lm-study-1   783f497  model            n/a       n/a       n/a        n/a       n/a    n/a
 ci-14        645e866  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
+ci-15        80a4572  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -244,4 +245,4 @@ count on its sign-off's models, and lm-rel-1 its release run. lm-named-1 to
 lm-noise-1 are ``runs/lock_runs.py`` studies, lm-slip-1 a trace of the
 two cycle slips of lm-random-1, and lm-study-1 the lock study, all on the
 model of ``783f497``'s sources. ci-14 is CI in a fresh clone of
-``645e866``.
+``645e866`` and ci-15 in one of ``80a4572`` on an idle machine.

@@ -387,7 +387,8 @@ lr-route-1 at 8 threads), and run ci-12 passed in a fresh clone of commit
 failed, in 16.7 minutes, within the aim of about 20. Run ci-13 passed in
 the same way on commit `9907e96` in 16.3 minutes, and run ci-14 on commit
 `645e866`, with the lock on the mean and its longer cases, in 18.0 minutes
-beside release 2.1's release run and lock study. Stages are redone when the
+beside release 2.1's release run and lock study. Run ci-15 passed on commit
+`80a4572` on an idle machine, 14 passed and 0 failed, in 13.9 minutes. Stages are redone when the
 content of their inputs changes. `THREADS` (default 8) pins the thread count. A
 release is `make signoff` followed by `signoff run signoff/cowslip_tr.toml
 --release`, `signoff run signoff/cowslip_tr_eco1.toml --release`, `signoff
