@@ -146,8 +146,8 @@ says = "FAIL"
 [[fault]]
 name = "swapped_scan_links"
 build = "openroad -no_init -no_splash -exit tests/faults/swap_scan_links.tcl"
-needs = ["build/cowslip_tr/stitch/cowslip_tr.odb"]
-command = "make check-scan-shift CHECK_DIR=build/faults/scan"
+needs = ["build/cowslip_tr/final/cowslip_tr.odb", "build/cowslip_tr/stitch/chains.rpt"]
+command = "make check-scan-shift CHECK_ODB=build/cowslip_tr/final/cowslip_tr.odb CHECK_DIR=build/faults/scan"
 says = "SCAN SHIFT FAIL"
 
 [[retimed]]

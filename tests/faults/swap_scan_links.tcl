@@ -1,7 +1,9 @@
-# deliberate test damage: chains 0 and 1 swap their tails at different depths, so both change length
+# deliberate test damage: chains 0 and 1 swap their tails at different depths, so both change length. It
+# damages the final database, which the scan shift check reads in sign-off, through the hold buffers that the
+# tree and route stages put on the chains
 source flow/pnr_setup.tcl
 
-read_db $build_dir/stitch/$design.odb
+read_db $build_dir/final/$design.odb
 set block [ord::get_db_block]
 
 # the scan input that a net feeds, through buffers
@@ -44,4 +46,4 @@ $second disconnect
 $first connect $second_net
 $second connect $first_net
 
-write_db $build_dir/stitch/$design.odb
+write_db $build_dir/final/$design.odb
