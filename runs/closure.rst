@@ -39,6 +39,16 @@ The same check with chain 2's length listed one longer fails
 (``SCAN SHIFT FAIL: 1 of 8 chains``, chain 2 with 1,675 of 2,021 bits
 wrong, run r10-badlist).
 
+Sign-off's planted fault ``swapped_scan_links`` (``tests/faults/swap_scan_links.tcl``)
+swaps the tails of chains 0 and 1 in the final database, after flop 100 of
+chain 0 and flop 300 of chain 1, and runs the same check on that database,
+which ``CHECK_ODB`` names. On the final database of run clean-10 the check
+passes on the undamaged copy (``SCAN SHIFT PASS: 8 chains, 2688 shift
+cycles``) and fails on the damaged one (``SCAN SHIFT FAIL: 2 of 8 chains``,
+run scanfault-1). Without ``CHECK_ODB`` the check reads the placed
+database, whose chains are not yet stitched, and fails all 8 chains (run
+scanfault-0), so every caller names the database.
+
 The die goal of the locked limits (at most 18,066 um2) is met by the frozen
 outline, 190.08 x 95.04 um (18,065.2 um2). The stage-slack and fanout record
 of this run is *Stage slack and broadcast fanout*, and the release run on the
@@ -47,15 +57,17 @@ same build is *Release 1.0*.
 Runs
 ----
 
-=======  =======  =====================================================  =================
-run      commit   what it built                                          verdict
-=======  =======  =====================================================  =================
-clean-1  b5ab1da  ``make signoff`` in a fresh clone, flow of route-2     SIGNOFF PASS
-trial    6dba499  new clock tree on route-2's stitched database, 4       SIGNOFF PASS
-                  threads, the stages run by hand
-clean-2  7955c85  ``make signoff`` in a fresh clone, new clock tree,     SIGNOFF PASS
-                  new bench cases, 8 threads
-=======  =======  =====================================================  =================
+========  =======  =====================================================  =================
+run       commit   what it built                                          verdict
+========  =======  =====================================================  =================
+clean-1   b5ab1da  ``make signoff`` in a fresh clone, flow of route-2     SIGNOFF PASS
+trial     6dba499  new clock tree on route-2's stitched database, 4       SIGNOFF PASS
+                   threads, the stages run by hand
+clean-2   7955c85  ``make signoff`` in a fresh clone, new clock tree,     SIGNOFF PASS
+                   new bench cases, 8 threads
+clean-10  91e286c  ``make signoff`` in a fresh clone, all four            SIGNOFF PASS
+                   configurations, 8 threads
+========  =======  =====================================================  =================
 
 Clock transition limit
 ----------------------

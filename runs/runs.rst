@@ -110,6 +110,10 @@ lm-slip-1    783f497  model            n/a       n/a       n/a        n/a       
 lm-study-1   783f497  model            n/a       n/a       n/a        n/a       n/a    n/a
 ci-14        645e866  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
 ci-15        80a4572  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
+scanfault-0  91e286c  checks FAIL      n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
+scanfault-1  91e286c  fault caught     n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
+clean-10     91e286c  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+rel-1.0c     91e286c  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -246,3 +250,13 @@ lm-noise-1 are ``runs/lock_runs.py`` studies, lm-slip-1 a trace of the
 two cycle slips of lm-random-1, and lm-study-1 the lock study, all on the
 model of ``783f497``'s sources. ci-14 is CI in a fresh clone of
 ``645e866`` and ci-15 in one of ``80a4572`` on an idle machine.
+clean-10 ran ``make signoff THREADS=8`` in a fresh clone of ``91e286c`` with
+an empty HOME: all four configurations with SIGNOFF PASS, the recorded
+figures equal and every own check passing, in 3 hours 31 minutes (its row
+gives release 1.0), and rel-1.0c is ``signoff run signoff/cowslip_tr.toml
+--release`` on its build, with nothing open. scanfault-0 is ``make
+check-scan-shift`` without ``CHECK_ODB`` on clean-10's build, which reads the
+placed database and fails all 8 chains, and scanfault-1 the same check with
+``CHECK_ODB`` naming a copy of clean-10's final database, passing, then
+failing 2 of 8 chains once ``tests/faults/swap_scan_links.tcl`` has swapped
+two chain tails in it (*Closure*).

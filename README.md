@@ -237,10 +237,14 @@ off in runs lr-sign-1 and lr-rel-1) at 61.1 mW, setup +20.9 ps and hold
 clean-9 and rel-2.1) at 60.7 mW. `signoff run signoff/cowslip_tr_1200_lp.toml --release` on lm-route-1's build gave SIGNOFF PASS (31 passed), the recorded figures equal (18 of 18) and nothing open (run lm-rel-1). Open for release 2.1
 (`signoff/pending`): the scan hold buffers stay above the aim at 557, and
 the scan wire above its bound at 111.7%. One
-`make signoff` from a fresh clone at the final commit has not been run:
-release 2.1 was built here from synthesis (run lm-route-1), release 1.0 from
-an empty build folder (run r10-build), and releases 1.1 and 2.0, whose
-inputs did not change, rest on run clean-9.
+`make signoff THREADS=8` in a fresh clone of commit `91e286c` with an empty
+HOME (run clean-10, 3 hours 31 minutes) built all four configurations and
+ended without an error: SIGNOFF PASS for release 1.0 (29 passed, the 12
+planted faults caught), release 1.1 (30), the grade (30) and release 2.1
+(30), each with the recorded figures equal (18 of 18) and every own check
+passing; the lock check had nothing to compare in the clone. `signoff run
+signoff/cowslip_tr.toml --release` on its build gave SIGNOFF PASS with
+nothing open (run rel-1.0c).
 
 ## Deliverables
 
