@@ -114,6 +114,7 @@ scanfault-0  91e286c  checks FAIL      n/a       n/a       n/a        n/a       
 scanfault-1  91e286c  fault caught     n/a       n/a       n/a        n/a       n/a    185.76 x 92.88 um
 clean-10     91e286c  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
 rel-1.0c     91e286c  SIGNOFF PASS     +33.0     0         +7.9 FF    0         0      185.76 x 92.88 um
+ci-16        91e286c  CI PASS          n/a       n/a       n/a        n/a       n/a    n/a
 ===========  =======  ===============  ========  ========  =========  ========  =====  ====================
 
 place-1 is the four-lane trial netlist, place-2 the built two-lane one, and
@@ -259,4 +260,4 @@ check-scan-shift`` without ``CHECK_ODB`` on clean-10's build, which reads the
 placed database and fails all 8 chains, and scanfault-1 the same check with
 ``CHECK_ODB`` naming a copy of clean-10's final database, passing, then
 failing 2 of 8 chains once ``tests/faults/swap_scan_links.tcl`` has swapped
-two chain tails in it (*Closure*).
+two chain tails in it (*Closure*). ci-16 is CI in a fresh clone of ``91e286c``.

@@ -392,7 +392,10 @@ failed, in 16.7 minutes, within the aim of about 20. Run ci-13 passed in
 the same way on commit `9907e96` in 16.3 minutes, and run ci-14 on commit
 `645e866`, with the lock on the mean and its longer cases, in 18.0 minutes
 beside release 2.1's release run and lock study. Run ci-15 passed on commit
-`80a4572` on an idle machine, 14 passed and 0 failed, in 13.9 minutes. Stages are redone when the
+`80a4572` on an idle machine, 14 passed and 0 failed, in 13.9 minutes. Run
+ci-16 passed in a fresh clone of commit `91e286c` with an empty HOME, 14
+passed and 0 failed, in 16.7 minutes, its first 9 minutes beside the end of
+run clean-10. Stages are redone when the
 content of their inputs changes. `THREADS` (default 8) pins the thread count. A
 release is `make signoff` followed by `signoff run signoff/cowslip_tr.toml
 --release`, `signoff run signoff/cowslip_tr_eco1.toml --release`, `signoff
