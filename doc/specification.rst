@@ -315,8 +315,9 @@ is not empty and 32,768 (half a turn) for an empty one. The mean ``M`` is
 ``floor(S / 2^11)`` after that step, in units of 2^-16 turn, so it is a
 first-order average with a time constant of 2,048 phases. The result is
 registered with the gain products, and the phase is inside when it is not
-empty and ``M`` is less than the threshold. A core reset clears ``S``. The
-counters step in L2. A counter of consecutive phases inside the threshold
+empty and ``M`` is less than the threshold. A core reset sets ``S`` to 2^26,
+a mean of half a turn. The counters step in L2. A counter of consecutive
+phases inside the threshold
 (the inside count, saturating at 255) and one of consecutive phases outside
 it (the outside count, saturating at 15) each clear on the other kind. A third counter, the
 extension count of 14 bits, steps on every inside phase that finds the inside
